@@ -1,0 +1,268 @@
+Bagamoyo-OFE specification
+==========================
+
+Bagamoyo-OFE computes dense optical flow between the previous and the current luma frame of the phone
+camera ISP, with the gyro-seeded homography at the coarsest of four pyramid levels. It is one flat
+ASAP7 block clocked at 1.485 GHz. The ports, streams and registers are in the interface page. This
+page gives the processing order, every format and calculation, and the structure that implements them.
+The reference model (``model/ofe_model.py``) follows this page bit for bit, and the RTL must match it
+on every flow value.
+
+Processing order
+----------------
+
+A frame is processed level by level, coarsest first, and each level in strips 64 pixels wide, west to
+east (level and strip geometry are in the interface page). Strips are independent: no sum, gradient
+or sample crosses a strip boundary except the warp samples, which read the band.
+
+Each strip runs four iterations of a Lucas-Kanade solver as a wavefront. The block has ``LANES``
+solver lanes (4, or 2 for a smaller build). With four lanes, lane ``k`` runs iteration ``k + 1``. A
+*pass* moves every lane west to east along one row: in pass ``R`` lane ``k`` works on row
+``R - 3k``. It computes the gradient-residual products of that row from the row's iteration ``k``
+flow, and completes the update of row ``R - 3k - 2``, two columns behind, whose 5 x 5 window has just
+closed. A strip takes passes ``R = 0`` to ``Hn + 10``. Lanes whose row lies outside the frame compute
+nothing but still complete the updates that fall inside it. With two lanes, lane 0 serves iterations 1
+and 3 and lane 1 serves 2 and 4 on alternate cycles, with the same rows in each pass, so results do not
+depend on ``LANES``. Three, five and six lanes are not built: four iterations do not divide evenly among
+three lanes, and a register file filled one column per cycle feeds at most four pixel-iterations a cycle.
+
+Flow is stored in place, one value per pixel. Lane ``k`` reads row ``R - 3k`` one pass after lane
+``k - 1`` wrote its iteration ``k`` values, and writes row ``R - 3k - 2`` after every lane that
+still needs its iteration ``k`` values has read them, so every update is a Jacobi step: iteration
+``k`` of every pixel uses only iteration ``k - 1`` values.
+
+Window offset
+~~~~~~~~~~~~~
+
+The warp register file holds a 16-row, 32-column window of the band, placed for each pass at an
+integer offset ``(dx, dy)`` shared by all lanes. For pass ``R`` of a strip:
+
+#. Take the initial flow ``(u0, v0)`` (iteration 0) of strip column ``ws / 2`` and row
+   ``min(R, Hn - 1)``.
+#. ``dxr = rnd(u0, 5) - OX[n]`` and ``dyr = rnd(v0, 5) - OY[n]``.
+#. ``dxc = clamp(dxr, r - 32, 31 - r)`` and ``dyc = clamp(dyr, -10, 11)``. A pass in which either
+   was clamped adds one to ``OFFSET_COUNT``.
+#. ``dx = dxc + OX[n]`` and ``dy = dyc + OY[n]``.
+
+The clamp keeps every sample that the reach allows inside the band that pixel-in has delivered.
+
+Reach
+~~~~~
+
+A sample of pixel ``(X, y)`` (level column ``X = x0 + x``) at iteration ``k`` uses its iteration
+``k - 1`` flow ``(u, v)``: ``ix = (32 X + u) >> 5``, ``fx = (32 X + u) & 31``, and likewise
+``iy``, ``fy`` from ``32 y + v`` (arithmetic shift, so ``ix`` rounds down). With ``(dx, dy)`` of
+the pass in which the sample is taken (pass ``y + 3 (k - 1)``), the sample is within reach when
+``-r <= ix - X - dx <= r`` and ``-2 <= iy - y - dy <= 2``. A sample beyond the reach gives zero
+products, so that no correction is measured at a position other than the pixel's own flow, and adds
+one to ``REACH_COUNT``. Such a pixel keeps its flow unless its neighbours correct it. The flow that
+the block can track is therefore the offset's range plus the reach: ``|u - 32 (OX[n] + dxc)|`` within
+``r`` pixels and ``|v - 32 (OY[n] + dyc)|`` within 2 rows of the pass offset.
+
+Formats and arithmetic
+----------------------
+
+``rnd(v, s)`` divides by ``2^s`` and rounds to nearest with ties away from zero:
+``sign(v) * ((|v| + 2^(s-1)) >> s)`` for ``s > 0``, and ``v * 2^-s`` for ``s <= 0``. ``sat_w``
+clamps to the range of a ``w``-bit signed value. Every narrowing in the block is ``rnd`` followed by a
+saturation, and every other step below is exact.
+
+========================  ==============================================================
+Quantity                  Format
+========================  ==============================================================
+Luma ``P`` (previous)     u10
+Luma ``T`` (template)     u10
+Flow ``u``, ``v``         s16, 5 fraction bits, pixels of the level
+Gradients ``Ix``, ``Iy``  s11
+Tensor products           ``gxx``, ``gyy`` u15, ``gxy`` s15
+Tensor sums               ``Sxx``, ``Syy`` u19, ``Sxy`` s20
+Lane products             ``px``, ``py`` s12
+Lane sums                 ``bx``, ``by`` s17
+Inverse tensor            three s18 mantissas and an s10 exponent, 64 bits a pixel
+Reciprocal                input and output u24 with 23 fraction bits
+========================  ==============================================================
+
+Initial flow
+~~~~~~~~~~~~
+
+At level 3 the seed unit computes each pixel's initial flow from its row's coefficients (interface
+page, homography-in). For level-3 column ``X`` (9 bits) of row ``y``:
+
+#. ``Xh = hx0 + rnd(hx1 * X, 8)`` and ``Yh = hy0 + rnd(hy1 * X, 8)``, 20 fraction bits.
+#. ``Wh = clamp(hw0 + hw1 * X, 2^27, 2^29 - 1)``, 28 fraction bits, so ``0.5 <= W < 2``.
+#. If ``Wh >= 2^28``, ``m = rnd(Wh, 5)`` and ``e = 0``; otherwise ``m = rnd(Wh, 4)`` and ``e = 1``.
+   ``m`` is then u24 with 23 fraction bits in ``[1, 2)``; a rounding to ``2^24`` saturates to
+   ``2^24 - 1``.
+#. ``q = recip(m)``, so ``1 / W = q * 2^(e - 23)``.
+#. ``u0 = sat16(rnd(Xh * q, 38 - e) - 32 X)`` and ``v0 = sat16(rnd(Yh * q, 38 - e) - 32 y)``.
+
+At levels 2 to 0 the strip loader doubles the coarser level's final flow:
+``u0(X, y) = sat16(2 uc(X >> 1, y >> 1))``, and ``v0`` likewise.
+
+Reciprocal
+~~~~~~~~~~
+
+``recip`` takes ``m`` in ``[1, 2)`` (u24, 23 fraction bits) and returns ``1 / m`` in the same
+format. It serves the seed unit and the tensor unit.
+
+#. Seed: ``i = m[22:13]`` and ``s = round(2^21 / (1024 + i + 0.5))``, held in a 1,024-entry table
+   of 10-bit values ``s - 1024`` (``s`` lies in 1024 to 2047 and is ``1 / m`` with 11 fraction bits).
+   The round here is to nearest with ties away from zero, on exact rationals.
+#. Newton step: ``p = rnd(m * s, 11)`` (1 / m near 1, 23 fraction bits), ``t = 2^24 - p``, and
+   ``recip(m) = min(rnd(s * t, 11), 2^23)``.
+
+Gradients and tensor
+~~~~~~~~~~~~~~~~~~~~
+
+For strip column ``x`` and row ``y`` of the template ``T``:
+
+- ``Ix = T(min(x + 1, ws - 1), y) - T(max(x - 1, 0), y)``
+- ``Iy = T(x, min(y + 1, Hn - 1)) - T(x, max(y - 1, 0))``
+
+The tensor unit forms ``gxx = rnd(Ix^2, 6)``, ``gxy = rnd(Ix Iy, 6)`` and ``gyy = rnd(Iy^2, 6)``,
+and sums each over the 5 x 5 window centred on the pixel, counting only pixels inside the strip and the
+frame. With ``a = Sxx + LAMBDA``, ``b = Sxy`` and ``d = Syy + LAMBDA``:
+
+#. ``det = max(a d - b^2, 1)`` (at most 38 bits).
+#. ``k = floor(log2 det)``; ``m = det << (23 - k)`` if ``k <= 23``, else
+   ``min(rnd(det, k - 23), 2^24 - 1)``.
+#. ``q = recip(m)``, so ``1 / det = q * 2^(-23 - k)``.
+#. ``L`` is the bit length of ``max(a, d)`` (at least 1).
+#. ``i00 = sat18(rnd(d q, L + 6))``, ``i01 = sat18(rnd(-b q, L + 6))``,
+   ``i11 = sat18(rnd(a q, L + 6))``.
+#. ``E = k + 17 - L``. The inverse tensor is ``[[i00, i01], [i01, i11]] * 2^-E``.
+
+The tensor word of a pixel is ``{E[9:0], i11, i01, i00}`` (``i00`` in bits 17:0).
+
+Lane
+~~~~
+
+For pixel ``(X, y)`` at iteration ``k``, with the sample positions of the reach section and ``P`` the
+previous frame at clamped coordinates:
+
+#. ``top = P(ix, iy) (32 - fx) + P(ix + 1, iy) fx``, and ``bot`` likewise on row ``iy + 1``.
+#. ``w = rnd(top (32 - fy) + bot fy, 10)`` (u10).
+#. ``e = w - T(x, y)`` (s11).
+#. ``px = sat12(rnd(Ix e, 9))`` and ``py = sat12(rnd(Iy e, 9))``, both 0 when the sample is beyond
+   the reach.
+#. ``bx`` and ``by`` sum ``px`` and ``py`` over the 5 x 5 window centred on the pixel, counting
+   only pixels inside the strip and the frame.
+#. With the pixel's inverse tensor: ``cu = i00 bx + i01 by`` and ``cv = i01 bx + i11 by``.
+#. ``u' = sat16(u + rnd(-cu, E - 8))`` and ``v' = sat16(v + rnd(-cv, E - 8))``. An update in which
+   either saturates adds one to ``SAT_COUNT``.
+
+The tensor sums are scaled by ``2^-6`` and the lane sums by ``2^-9``, so the step
+``-A^-1 b`` in pixels with 5 fraction bits is ``-2^8`` times the stored inverse times ``(bx, by)``,
+which the shift by ``E - 8`` applies. ``LAMBDA`` is in units of the stored sums.
+
+The final flow of a level is its iteration 4 value.
+
+Throughput and latency
+----------------------
+
+A pass takes ``P = max(65 + 2r, 66)`` cycles with four lanes: the register file is filled with
+columns ``-r`` to ``64 + r`` of the pass's window, one per cycle, and the lanes take 64 pixels and two
+columns of update drain. The reach ``r`` is the ``REACH`` register, with 15 taken as 14: a pixel needs
+``2r + 2`` columns at once, and the 32-column file, written one column per cycle and read one cycle after
+the write, can hold them for a read only up to ``r = 14``.
+With two lanes ``P = 128 + max(0, 4r - 28)``. A 4K frame has 172,260 passes and 113 strips, so with
+``S`` the cycles that a strip takes beyond its passes (preload, wavefront fill and drain) the frame
+takes ``(172,260 P + 113 S) LANES / 4`` cycles, which must not exceed 12,375,000 (one 4K120 frame
+at 1.485 GHz). At ``r = 2`` this allows ``S`` up to 4,300 cycles; ``r`` must be 3 or less at 4K120.
+The bench's workload measures ``P`` (``pass_cycles``, every stall counted) and ``S``
+(``strip_cycles``) at ``r = 2``.
+
+Two intervals are bounded, per flow word of 8 pixels:
+
+- from the read that supplies a pixel's old flow for its update to the write of the updated word:
+  at most 22 cycles;
+- from the warp read of the newest flow word in a window to the write of the window centre's word:
+  at most 28 cycles, which the wavefront covers with a pass of margin.
+
+RTL assertions check both.
+
+Structure
+---------
+
+==========================  =====================  ================================================  ==========
+Unit                        Module                 Work                                              Clock gate
+==========================  =====================  ================================================  ==========
+sequencer                   ``ofe_sequencer``      levels, strips, passes, offsets, SRAM slots       no
+seed unit                   ``ofe_seed``           homography, one reciprocal per pixel              yes
+reciprocal                  ``ofe_recip``          table seed and one Newton step                    -
+strip loader                ``ofe_loader``         band and template rows, flow upsampling           yes
+tensor unit                 ``ofe_tensor``         gradients, 5 x 5 sums, regularized inverse        yes
+warp register file          ``ofe_warp_rf``        16 x 32 x 10-bit window, 16 read ports            yes
+solver lane                 ``ofe_lane``           warp, residual, products, sums, update            one each
+flow writer                 ``ofe_flow_writer``    final rows to flow-out                            yes
+ring node                   ``ofe_ring``           register ring, bank, crossings to the core        no
+wrappers                    ``ofe_sram_256x32``,   macros, ICGx1 with SE on ``scan_en``,             -
+                            ``ofe_sram_64x256``,   two-stage synchronizer
+                            ``ofe_clock_gate``,
+                            ``ofe_sync``
+==========================  =====================  ================================================  ==========
+
+Memories
+~~~~~~~~
+
+=========  ================  =====  ==============================================  ===========  =====================
+Memory     Macro             Count  Content                                         Word         Row ``j`` goes to
+=========  ================  =====  ==============================================  ===========  =====================
+band       fakeram7_256x32   8      40 band rows, 128 pixels each                   3 pixels     macro ``j mod 8``
+template   fakeram7_64x256   2      ``T``, ``Ix``, ``Iy`` of 16 rows                8 pixels     macro ``y mod 2``
+tensor     fakeram7_64x256   4      inverse tensors of 16 rows                      4 pixels     macro ``y mod 4``
+flow       fakeram7_64x256   2      ``u``, ``v`` of the 16 rows in flight           8 pixels     macro ``y mod 2``
+=========  ================  =====  ==============================================  ===========  =====================
+
+Neither macro has a write mask, so a word is always written whole. Both read one cycle after the
+address, and their output is registered beside the macro. The register-file fill reads two rows from
+every band SRAM for each three columns, which leaves a third of the slots for band writes, and a band
+row's 43 writes are spread over up to three passes. Pixel-in is paced by ready.
+
+Warp register file
+~~~~~~~~~~~~~~~~~~
+
+The file holds window columns in a ring of 32 (column ``c`` at ``c mod 32``) and 16 rows, banked by
+row and column parity. It is written one whole column per cycle and has 16 read ports, one 2 x 2 quad
+per lane. A column written on one edge is readable on every port at the next. The read paths carry no
+timing exception.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+=====  ================================================================
+Cycle  Stage
+=====  ================================================================
+0-1    flow SRAM read, output register beside the macro
+2      sample position, integer and fraction split, reach check
+3-5    register-file read: bank decode, two mux stages, quad register
+6-7    bilinear weights, two interpolation steps, rounding
+8      residual against the template value
+9-10   products with ``Ix`` and ``Iy``, narrowed to 12 bits
+11-12  vertical and horizontal 5 x 5 sums from the lane's line buffers
+13-15  inverse-tensor multiply (tensor read issued at 12)
+16     update: old flow (read issued at 14) plus the step, rounded and saturated
+17     flow SRAM write
+=====  ================================================================
+
+Each lane keeps four rows of products (64 pixels, 24 bits) for every iteration it serves, in shift
+registers: 24,576 flip-flops at either lane count. Only control and valid flip-flops are reset. Line
+buffers, the register file and datapath registers are not, because a synchronous reset costs a gate at
+every D input on ASAP7.
+
+Clocks and modes
+----------------
+
+===========  ==========================  ================  ====================================
+Clock        Period                      Domain            Note
+===========  ==========================  ================  ====================================
+core_clk     673.4 ps (func), 5 ns        all but the ring  1.25 times the 1,188 MHz video timing
+             (shift)
+ring_clk     10 ns (func), 5 ns (shift)  ring node, bank   asynchronous to core_clk
+===========  ==========================  ================  ====================================
+
+Registers cross from ``ring_clk`` to ``core_clk`` by a request and acknowledge handshake through
+``ofe_sync``, with the data held stable, and status crosses back the same way. The modes are ``func``
+and ``shift``. Scan uses 16 chains stitched by placement; the ``ring_clk`` flip-flops lead one chain,
+followed by a lockup latch. ``scan_en`` drives every clock gate's SE pin and is held at 0 in
+``func``. The block is flat, so no timing across a hierarchy is needed.
