@@ -53,9 +53,10 @@ Streams
 
 Every stream is valid/ready. A beat transfers on a rising edge of ``core_clk`` on which both valid and
 ready are high. The sender must hold data stable while valid is high and ready is low, and must not
-drop valid before the transfer. Ready may rise and fall at any time. While ``core_rst_n`` is asserted,
-and until the first ``core_clk`` edge after the synchronized reset ends, every ready and
-``flow_out_valid`` are low, so no beat transfers.
+drop valid before the transfer. Ready may rise and fall at any time. From the third ``core_clk`` edge after
+``core_rst_n`` falls until the first edge after the synchronized reset ends, every ready and
+``flow_out_valid`` are low, so no beat transfers. Beats that transfer in the first two edges belong to
+the abandoned frame.
 
 A frame is processed level by level, coarsest first (level 3, 2, 1, 0), and each level in strips 64
 pixels wide, west to east. Level ``n`` has width ``Wn = FRAME_WIDTH >> n`` and height
@@ -71,14 +72,14 @@ For each strip, pixel-in carries ``Hn + 47`` row pairs, ``j = 0 .. Hn + 46``. Pa
 
 - 11 beats of the band row: previous frame, level ``n``, row ``j - 21 + OY[n]``, columns
   ``x0 - 32 + OX[n]`` to ``x0 + 95 + OX[n]`` (128 pixels, then 4 padding pixels);
-- 6 beats of the template row: current frame, level ``n``, row ``j - 34``, columns ``x0`` to
-  ``x0 + 63`` (64 pixels, then 8 padding pixels).
+- 6 beats of the template row: current frame, level ``n``, row ``j - 34``, columns ``x0 - 1`` to
+  ``x0 + 70`` (72 pixels; the block uses the first 66).
 
 A beat carries 12 pixels of 10 bits, the first pixel in bits 9:0 and pixel ``i`` in bits
 ``10 i + 9 : 10 i``. Bits 127:120 are ignored. A row or column that lies outside the level's frame
 is sent as the nearest pixel inside it (coordinates clamped to the frame), so the block reads an edge
 pixel wherever a sample falls outside the frame. Template rows outside the frame and template columns
-at or beyond ``ws`` are read and ignored. Padding pixels are ignored.
+beyond ``x0 + ws`` are read and ignored. Padding pixels are ignored.
 
 Coarser-flow-in
 ~~~~~~~~~~~~~~~
@@ -128,8 +129,8 @@ Byte  Content
 3     data bits 15:8
 ====  =====================================================================
 
-The block's node address is ``0x2C``. Every byte that enters is passed on exactly two ``ring_clk``
-cycles later, with its valid. A packet whose byte 0 has the response bit clear and the block's node
+The block's node address is ``0x2C``. Every byte that enters is passed on exactly four ``ring_clk``
+cycles later, with its valid, so a packet has arrived whole before its first byte leaves. A packet whose byte 0 has the response bit clear and the block's node
 address is executed: a write stores bytes 2 and 3 in the register, a read replaces bytes 2 and 3 with
 the register's value, and in both cases the response bit is set on the way out. Every other packet
 passes unchanged, and so does a packet that the block has already answered. A write to a read-only
@@ -137,7 +138,8 @@ or unused address changes nothing, and a read of an unused address returns 0. If
 a packet, the bytes received are passed on unchanged, nothing is executed, and the next byte with
 valid high starts a new packet.
 
-While ``ring_rst_n`` is asserted, and until two ``ring_clk`` edges after the synchronized reset ends,
+While ``ring_rst_n`` is asserted (from the third ``ring_clk`` edge after the pin falls), and until
+two ``ring_clk`` edges after the synchronized reset ends,
 ``ring_out_valid`` is low and nothing on the ring input is taken.
 
 Registers
@@ -149,7 +151,7 @@ All registers are 16 bits wide. Fields not listed read 0.
 Address  Name                  Access  Reset    Content
 =======  ====================  ======  =======  ==================================================
 0x00     ``CTRL``              W       0        bit 0 ``START``: writing 1 requests a frame
-0x01     ``STATUS``            R       0        bit 0 busy, bit 1 start pending
+0x01     ``STATUS``            R       0        bit 0 busy, bit 1 start pending (see below)
 0x02     ``FRAME_WIDTH``       RW      3840     level-0 width, a multiple of 16, 128 to 4096
 0x03     ``FRAME_HEIGHT``      RW      2160     level-0 height, a multiple of 8, 16 to 2304
 0x04     ``LAMBDA``            RW      64       regularizer, unsigned
@@ -166,7 +168,8 @@ Address  Name                  Access  Reset    Content
 0x1F     ``ID``                R       0x0FE1   block identifier
 =======  ====================  ======  =======  ==================================================
 
-The three event counters are cleared when a frame starts and stop at 0xFFFF. ``FRAME_COUNT`` wraps.
+The three event counters give the last completed frame: the core counts during a frame, stopping at
+0xFFFF, and the counts replace the registers' values when the frame completes. ``FRAME_COUNT`` wraps.
 
 Register copy and frame start
 -----------------------------
@@ -179,9 +182,11 @@ The registers live in the ``ring_clk`` domain. The core works from its own copy 
   register values present when ``START`` was written, and every later write applies to the next frame.
 - ``START`` written while a frame runs is held as pending, with its snapshot, and that frame starts as
   soon as the running one ends. ``START`` written while a start is already pending is ignored.
-- After ``core_rst_n`` alone, the core requests a copy. The ring node answers with the pending
-  snapshot if a start is pending, and that frame then starts, or else with a snapshot taken when the
-  request arrives.
+- After ``core_rst_n`` alone, the core requests a copy, and the ring node answers with a snapshot
+  taken when the request arrives. A core reset cancels a pending start, so no frame starts until
+  ``START`` is written again.
+- Start pending reads 1 from the ``START`` write until a status transfer shows that the core has
+  taken that frame, so a poll that sees busy 0 and start pending 0 knows that the frame has completed.
 
 The status registers 0x01 and 0x10 to 0x13 are copied from the core to the ``ring_clk`` domain by the
 same kind of transfer, continuously, so a read returns values at most 24 ``ring_clk`` cycles old.
@@ -190,22 +195,25 @@ Resets
 ------
 
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a two-stage
-synchronizer in their own domain. Every flip-flop then resets synchronously. Each must stay low for at
+synchronizer in their own domain. Every control and valid flip-flop then resets synchronously, from
+the third edge of its clock after the pin falls; data registers keep their contents. Each must stay low for at
 least 40 ns, alone or together, which covers four ``ring_clk`` cycles and the handshakes between the
 domains.
 
 =========================  ==========================================================================
 Reset                      Effect
 =========================  ==========================================================================
-``core_rst_n`` alone       The frame in progress is abandoned and its remaining beats are not taken.
-                           Streams resume with the next ``START``. The core's register copy is
+``core_rst_n`` alone       The frame in progress is abandoned and a pending start is cancelled. The
+                           stream switch's channels to the block are reset with ``core_rst_n``, so
+                           every stream starts a new frame from its first beat at the next ``START``. The core's register copy is
                            refreshed as above. Ring reads return the values written before the reset,
                            and the status registers read busy 0 and counts 0 once the next status
                            transfer arrives.
 ``ring_rst_n`` alone       Every register returns to its reset value and a pending start is lost.
                            A frame in progress runs to its end with the core's copy. Status registers
                            read 0 until the next status transfer arrives.
-both                       Both of the above. The block is idle, with reset values everywhere.
+both                       Both of the above. The block is idle, with every register at its reset
+                           value.
 =========================  ==========================================================================
 
 An access in the first cycle after a reset ends is legal: a ring packet whose byte 0 arrives on the

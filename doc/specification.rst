@@ -12,15 +12,17 @@ Processing order
 ----------------
 
 A frame is processed level by level, coarsest first, and each level in strips 64 pixels wide, west to
-east (level and strip geometry are in the interface page). Strips are independent: no sum, gradient
-or sample crosses a strip boundary except the warp samples, which read the band.
+east (level and strip geometry are in the interface page). Strips are independent: no sum crosses a
+strip boundary. The gradients read one template column on each side of the strip, and the warp
+samples read the band, which reaches 32 columns beyond it.
 
 Each strip runs four iterations of a Lucas-Kanade solver as a wavefront. The block has ``LANES``
 solver lanes (4, or 2 for a smaller build). With four lanes, lane ``k`` runs iteration ``k + 1``. A
 *pass* moves every lane west to east along one row: in pass ``R`` lane ``k`` works on row
 ``R - 3k``. It computes the gradient-residual products of that row from the row's iteration ``k``
 flow, and completes the update of row ``R - 3k - 2``, two columns behind, whose 5 x 5 window has just
-closed. A strip takes passes ``R = 0`` to ``Hn + 10``. Lanes whose row lies outside the frame compute
+closed. A strip takes passes ``R = 0`` to ``Hn + 10``, and its last row is drained to flow-out
+after pass ``Hn + 10`` without waiting for any input of the next strip. Lanes whose row lies outside the frame compute
 nothing but still complete the updates that fall inside it. With two lanes, lane 0 serves iterations 1
 and 3 and lane 1 serves 2 and 4 on alternate cycles, with the same rows in each pass, so results do not
 depend on ``LANES``. Three, five and six lanes are not built: four iterations do not divide evenly among
@@ -56,8 +58,11 @@ the pass in which the sample is taken (pass ``y + 3 (k - 1)``), the sample is wi
 ``-r <= ix - X - dx <= r`` and ``-2 <= iy - y - dy <= 2``. A sample beyond the reach gives zero
 products, so that no correction is measured at a position other than the pixel's own flow, and adds
 one to ``REACH_COUNT``. Such a pixel keeps its flow unless its neighbours correct it. The flow that
-the block can track is therefore the offset's range plus the reach: ``|u - 32 (OX[n] + dxc)|`` within
-``r`` pixels and ``|v - 32 (OY[n] + dyc)|`` within 2 rows of the pass offset.
+the block can track is therefore the offset's range plus the reach: ``u`` from ``32 (dx - r)`` to
+just below ``32 (dx + r + 1)``, and ``v`` from ``32 (dy - 2)`` to just below ``32 (dy + 3)``, with
+``dx`` and ``dy`` of the pass. Because one band origin serves a whole level, the flow across a row
+may vary by about 25 rows and still be tracked in every strip: at level 0 of a 4K frame a roll of
+about 0.38 degrees between frames. Beyond that the outer strips clamp and keep their upsampled flow.
 
 Formats and arithmetic
 ----------------------
@@ -114,16 +119,19 @@ format. It serves the seed unit and the tensor unit.
 Gradients and tensor
 ~~~~~~~~~~~~~~~~~~~~
 
-For strip column ``x`` and row ``y`` of the template ``T``:
+For level column ``X`` and row ``y`` of the template ``T``, with coordinates clamped to the frame
+(which pixel-in does by sending edge pixels, including the column on each side of the strip):
 
-- ``Ix = T(min(x + 1, ws - 1), y) - T(max(x - 1, 0), y)``
-- ``Iy = T(x, min(y + 1, Hn - 1)) - T(x, max(y - 1, 0))``
+- ``Ix = T(X + 1, y) - T(X - 1, y)``
+- ``Iy = T(X, y + 1) - T(X, y - 1)``
 
 The tensor unit forms ``gxx = rnd(Ix^2, 6)``, ``gxy = rnd(Ix Iy, 6)`` and ``gyy = rnd(Iy^2, 6)``,
 and sums each over the 5 x 5 window centred on the pixel, counting only pixels inside the strip and the
 frame. With ``a = Sxx + LAMBDA``, ``b = Sxy`` and ``d = Syy + LAMBDA``:
 
-#. ``det = max(a d - b^2, 1)`` (at most 38 bits).
+#. ``det = a d - b^2`` (at most 38 bits). Rounding each product separately can make it zero or
+   negative when ``LAMBDA`` is below 26. Then the inverse tensor is zero (``i00 = i01 = i11 = 0``,
+   ``E = 0``), so the pixel keeps its flow, and the steps below are skipped.
 #. ``k = floor(log2 det)``; ``m = det << (23 - k)`` if ``k <= 23``, else
    ``min(rnd(det, k - 23), 2^24 - 1)``.
 #. ``q = recip(m)``, so ``1 / det = q * 2^(-23 - k)``.
@@ -151,9 +159,13 @@ previous frame at clamped coordinates:
 #. ``u' = sat16(u + rnd(-cu, E - 8))`` and ``v' = sat16(v + rnd(-cv, E - 8))``. An update in which
    either saturates adds one to ``SAT_COUNT``.
 
-The tensor sums are scaled by ``2^-6`` and the lane sums by ``2^-9``, so the step
-``-A^-1 b`` in pixels with 5 fraction bits is ``-2^8`` times the stored inverse times ``(bx, by)``,
-which the shift by ``E - 8`` applies. ``LAMBDA`` is in units of the stored sums.
+The gradients are central differences, twice the pixel gradient ``g``. The tensor sums are
+``(2g)^2`` scaled by ``2^-6`` and the lane sums ``2g e`` scaled by ``2^-9``, so the full
+Gauss-Newton step ``-A^-1 b`` in pixels with 5 fraction bits would be ``-2^9`` times the stored
+inverse times ``(bx, by)``. The block takes half of it, with the shift ``E - 8`` (a right shift of up
+to 45 or a left shift of up to 10), because all pixels of an iteration move at once from neighbours'
+old flows: on the model's test frames the full step overshoots and leaves the level-0 flow three times
+further from the true motion than the half step. ``LAMBDA`` is in units of the stored sums.
 
 The final flow of a level is its iteration 4 value.
 
@@ -165,10 +177,12 @@ columns ``-r`` to ``64 + r`` of the pass's window, one per cycle, and the lanes 
 columns of update drain. The reach ``r`` is the ``REACH`` register, with 15 taken as 14: a pixel needs
 ``2r + 2`` columns at once, and the 32-column file, written one column per cycle and read one cycle after
 the write, can hold them for a read only up to ``r = 14``.
-With two lanes ``P = 128 + max(0, 4r - 28)``. A 4K frame has 172,260 passes and 113 strips, so with
-``S`` the cycles that a strip takes beyond its passes (preload, wavefront fill and drain) the frame
-takes ``(172,260 P + 113 S) LANES / 4`` cycles, which must not exceed 12,375,000 (one 4K120 frame
-at 1.485 GHz). At ``r = 2`` this allows ``S`` up to 4,300 cycles; ``r`` must be 3 or less at 4K120.
+With two lanes ``P`` is at most ``128 + max(0, 4r - 28)``. A 4K frame has 172,260 rows in its
+strips (one pass each) and 113 strips, so with ``S`` the cycles that a strip takes beyond ``Hn P``
+(preload, the eleven passes of wavefront fill and drain, and the last drain) the frame takes
+``(172,260 P + 113 S) LANES / 4`` cycles, which must not exceed 12,375,000 (one 4K120 frame at
+1.485 GHz). At ``r = 2`` this allows ``S`` up to 4,300 cycles. At ``r = 3`` it allows 1,279, less
+than the eleven extra passes and the preload take, so ``r`` must be 2 or less at 4K120.
 The bench's workload measures ``P`` (``pass_cycles``, every stall counted) and ``S``
 (``strip_cycles``) at ``r = 2``.
 
@@ -177,7 +191,7 @@ Two intervals are bounded, per flow word of 8 pixels:
 - from the read that supplies a pixel's old flow for its update to the write of the updated word:
   at most 22 cycles;
 - from the warp read of the newest flow word in a window to the write of the window centre's word:
-  at most 28 cycles, which the wavefront covers with a pass of margin.
+  at most 28 cycles with four lanes and 36 with two, which the wavefront covers with a pass of margin.
 
 RTL assertions check both.
 
@@ -256,7 +270,7 @@ Clocks and modes
 ===========  ==========================  ================  ====================================
 Clock        Period                      Domain            Note
 ===========  ==========================  ================  ====================================
-core_clk     673.4 ps (func), 5 ns        all but the ring  1.25 times the 1,188 MHz video timing
+core_clk     673.4 ps (func), 5 ns       all but the ring  1.25 times the 1,188 MHz video timing
              (shift)
 ring_clk     10 ns (func), 5 ns (shift)  ring node, bank   asynchronous to core_clk
 ===========  ==========================  ================  ====================================
