@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Core smoke runs in Verilator
+#
+# Usage: tests/unit/core/run_core.sh [CASE[:STALL_PERCENT] ...]
+# A case named reach=N runs case small with REACH N and checks only the slot assertions.
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD:-$root/build/core/smoke}
+jobs=${JOBS:-4}
+cases=${*:-small workload}
+mkdir -p "$build"
+
+# Build the design with the behavioural clock gate in place of the kit cell
+sources=()
+while read -r file; do
+  [[ -z $file || $file == rtl/ofe_clock_gate.sv ]] && continue
+  sources+=("$root/$file")
+done < "$root/rtl/files.f"
+sources+=("$root/tests/unit/core/clock_gate_model.sv" "$root/tb/models/fakeram7_256x32.sv"
+          "$root/tb/models/fakeram7_64x256.sv" "$root/tests/unit/core/tb_core_smoke.sv")
+
+echo "run_core: building in $build"
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --assert \
+  -j "$jobs" -CFLAGS -O1 --top-module tb_core_smoke -Mdir "$build/obj" -o tb_core_smoke \
+  "${sources[@]}" > "$build/build.log" 2>&1 || { echo "run_core: build failed, see $build/build.log"; exit 1; }
+
+passed=0
+failed=0
+for run in $cases; do
+  stall=0
+  [[ $run == *:* ]] && { stall=${run#*:}; run=${run%%:*}; }
+  arguments=("+stall=$stall")
+  if [[ $run == reach=* ]]; then
+    name=small
+    arguments+=("+reach=${run#reach=}")
+  else
+    name=$run
+    tables="$build/tables/$name"
+    echo "run_core: model values of case $name"
+    python3 "$root/tests/unit/core/dump_core.py" "$root/tests/cases/$name" "$tables" > "$build/$name-model.log"
+    arguments+=("+tables=$tables" "+iterations=$tables/iter.hex")
+  fi
+  echo "run_core: $run, stall $stall%"
+  log="$build/$run-$stall.log"
+  if (cd "$root" && timeout 1200 "$build/obj/tb_core_smoke" "+case=tests/cases/$name" "${arguments[@]}") > "$log" 2>&1 \
+     && tail -n 8 "$log" | grep -q "tb_core_smoke: PASS"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "run_core: $run failed, see $log"
+  fi
+  grep "tb_core_smoke: \(FIGURE\|PASS\|FAIL\|[0-9]* errors\)\|Assertion failed" "$log" | head -n 12
+done
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]

@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+# Unit test vectors from the reference model
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import ofe_model as model  # noqa: E402
+
+
+def hex_line(values, digits):
+    return " ".join(f"{value & ((1 << (4 * digits)) - 1):0{digits}x}" for value in values)
+
+
+# Reciprocal: every table entry at both ends and inside, then random mantissas
+
+def recip_vectors(generator):
+    mantissas = [1 << 23, (1 << 24) - 1]
+    for index in range(1024):
+        base = (1 << 23) | (index << 13)
+        mantissas += [base, base | 0x1FFF, base | generator.getrandbits(13)]
+    mantissas += [(1 << 23) | generator.getrandbits(23) for _ in range(8192)]
+    return [f"{m:06x} {model.recip(m):06x}" for m in mantissas]
+
+
+# Seed unit: strips of random and near-identity homographies
+
+def random_s32(generator):
+    return generator.randrange(-(1 << 31), 1 << 31)
+
+
+def homography_row(generator, kind, y):
+    if kind == "random":
+        return tuple(random_s32(generator) for _ in range(6))
+    # near identity, with small rotation, zoom and perspective
+    jitter = lambda scale: generator.randrange(-scale, scale + 1)  # noqa: E731
+    hx0 = jitter(40 << 20)
+    hx1 = (1 << 28) + jitter(1 << 24)
+    hy0 = (y << 20) + jitter(40 << 20)
+    hy1 = jitter(1 << 24)
+    hw0 = (1 << 28) + jitter(1 << 27)
+    hw1 = jitter(1 << 19)
+    if kind == "wide":
+        hw0 = generator.choice([(1 << 27) - jitter(1 << 20), (1 << 29) + jitter(1 << 20), (1 << 28) - 1])
+        hx1 = random_s32(generator)
+        hy1 = random_s32(generator)
+    return hx0, hx1, hy0, hy1, hw0, hw1
+
+
+def seed_vectors(generator):
+    cases = [
+        (0, 64, 6, "identity"),
+        (448, 32, 4, "identity"),
+        (64, 64, 5, "random"),
+        (192, 64, 5, "wide"),
+        (384, 64, 3, "random"),
+        (128, 2, 3, "wide"),
+    ]
+    lines = [f"{len(cases)}"]
+    for x0, width, rows, kind in cases:
+        lines.append(f"{x0:x} {width:x} {rows:x}")
+        for y in range(rows):
+            coefficients = homography_row(generator, kind, y)
+            lines.append(hex_line(model.homography_beats([coefficients]), 16))
+            flows = []
+            for x in range(64):
+                u0, v0 = model.seed_flow(coefficients, x0 + x, y)
+                flows.append(model.flow_pixel(u0, v0))
+            lines.append(hex_line(flows, 8))
+    return lines
+
+
+# Tensor unit: template strips of several textures
+
+def template_texture(generator, kind, height):
+    shape = (height, 72)
+    if kind == "random":
+        return np.array([[generator.randrange(1024) for _ in range(72)] for _ in range(height)])
+    if kind == "checker":
+        return np.fromfunction(lambda y, x: 1023 * ((x + y) % 2), shape, dtype=np.int64)
+    if kind == "flat":
+        return np.full(shape, generator.randrange(1024), dtype=np.int64)
+    if kind == "ramp":
+        return np.fromfunction(lambda y, x: (13 * x + 29 * y) % 1024, shape, dtype=np.int64)
+    # smooth texture: random values blurred twice
+    values = np.array([[generator.randrange(1024) for _ in range(76)] for _ in range(height + 4)])
+    blurred = sum(values[dy:dy + height, dx:dx + 72] for dy in range(5) for dx in range(5)) // 25
+    return blurred.astype(np.int64)
+
+
+def tensor_vectors(generator):
+    cases = [
+        (64, 20, 64, "smooth"),
+        (64, 9, 0, "random"),
+        (32, 7, 64, "ramp"),
+        (18, 5, 300, "smooth"),
+        (2, 2, 1, "random"),
+        (64, 2, 64, "checker"),
+        (40, 4, 0, "flat"),
+        (64, 6, 65535, "checker"),
+        (62, 17, 5, "random"),
+        (64, 1, 20, "random"),
+    ]
+    lines = [f"{len(cases)}"]
+    for width, height, lam, kind in cases:
+        # template rows hold strip columns -1 to 70
+        texture = template_texture(generator, kind, height)
+        ix, iy, inverse = model.tensor_strip(texture[:, :width + 2], lam)
+        lines.append(f"{width:x} {height:x} {lam:x}")
+        for y in range(height):
+            lines.append(hex_line(texture[y], 3))
+        for y in range(height):
+            pixels = [0] * 64
+            tensors = [0] * 64
+            for x in range(width):
+                pixels[x] = ((int(iy[y, x]) & 2047) << 21 | (int(ix[y, x]) & 2047) << 10
+                             | int(texture[y, x + 1]))
+                tensors[x] = model.tensor_word(inverse[y][x])
+            lines.append(hex_line(pixels, 8))
+            lines.append(hex_line(tensors, 16))
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write unit test vectors from the reference model")
+    parser.add_argument("directory", type=Path)
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+    arguments.directory.mkdir(parents=True, exist_ok=True)
+
+    for name, function in (("recip", recip_vectors), ("seed", seed_vectors),
+                           ("tensor", tensor_vectors)):
+        generator = random.Random(f"{arguments.seed}-{name}")
+        lines = function(generator)
+        path = arguments.directory / f"{name}.hex"
+        path.write_text("\n".join(lines) + "\n")
+        print(f"dump_vectors: {path} ({len(lines)} lines)")
+
+
+if __name__ == "__main__":
+    main()
