@@ -1,0 +1,1363 @@
+// Bagamoyo-OFE top-level testbench
+
+module ofe_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int SLOTS = 2;
+  localparam int INFO_DEPTH = 32;
+  localparam int PIX_DEPTH = 32768;
+  localparam int CFLOW_DEPTH = 8192;
+  localparam int HOMOG_DEPTH = 1024;
+  localparam int FLOW_DEPTH = 16384;
+  localparam logic [31:0] EMPTY = 32'hDEAD_BEEF;
+
+  localparam int PIXEL = 0;
+  localparam int COARSE = 1;
+  localparam int HOMOGRAPHY = 2;
+  localparam int READY_SOURCE = 3;
+  localparam int RING_SOURCE = 4;
+
+  localparam logic [5:0] NODE_ADDRESS = 6'h2C;
+  // A ring byte on ring_in in one cycle must be on ring_out two cycles later
+  localparam int RING_LATENCY = 2;
+  localparam int RING_LATENCY_MOST = 8;
+  localparam int HISTORY = 64;
+  localparam real RESET_NS = 40.0;
+  localparam int ERROR_LIMIT = 10;
+  localparam int STATUS_AGE = 24;
+
+  localparam logic [7:0] REG_CTRL = 8'h00;
+  localparam logic [7:0] REG_STATUS = 8'h01;
+  localparam logic [7:0] REG_FRAME_WIDTH = 8'h02;
+  localparam logic [7:0] REG_FRAME_HEIGHT = 8'h03;
+  localparam logic [7:0] REG_LAMBDA = 8'h04;
+  localparam logic [7:0] REG_REACH = 8'h05;
+  localparam logic [7:0] REG_BAND_ORIGIN_3 = 8'h08;
+  localparam logic [7:0] REG_BAND_ORIGIN_2 = 8'h09;
+  localparam logic [7:0] REG_BAND_ORIGIN_1 = 8'h0A;
+  localparam logic [7:0] REG_BAND_ORIGIN_0 = 8'h0B;
+  localparam logic [7:0] REG_REACH_COUNT = 8'h10;
+  localparam logic [7:0] REG_OFFSET_COUNT = 8'h11;
+  localparam logic [7:0] REG_SAT_COUNT = 8'h12;
+  localparam logic [7:0] REG_FRAME_COUNT = 8'h13;
+  localparam logic [7:0] REG_CONFIG = 8'h1E;
+  localparam logic [7:0] REG_ID = 8'h1F;
+
+  // Ports
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic [127:0] pix_in_data = '0;
+  logic pix_in_valid = 1'b0;
+  wire pix_in_ready;
+  logic [63:0] cflow_in_data = '0;
+  logic cflow_in_valid = 1'b0;
+  wire cflow_in_ready;
+  logic [63:0] homog_in_data = '0;
+  logic homog_in_valid = 1'b0;
+  wire homog_in_ready;
+  wire [63:0] flow_out_data;
+  wire flow_out_valid;
+  logic flow_out_ready = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_in_valid = 1'b0;
+  wire [7:0] ring_out_data;
+  wire ring_out_valid;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  ofe dut (
+    .pix_in_data(pix_in_data),
+    .pix_in_valid(pix_in_valid),
+    .pix_in_ready(pix_in_ready),
+    .cflow_in_data(cflow_in_data),
+    .cflow_in_valid(cflow_in_valid),
+    .cflow_in_ready(cflow_in_ready),
+    .homog_in_data(homog_in_data),
+    .homog_in_valid(homog_in_valid),
+    .homog_in_ready(homog_in_ready),
+    .flow_out_data(flow_out_data),
+    .flow_out_valid(flow_out_valid),
+    .flow_out_ready(flow_out_ready),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_data(ring_in_data),
+    .ring_in_valid(ring_in_valid),
+    .ring_out_data(ring_out_data),
+    .ring_out_valid(ring_out_valid),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Clocks
+  real core_period = 0.6734;
+
+  initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.6734;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // Start ring_clk at an unrelated phase
+  initial begin : ring_clock
+    #3.3;
+    forever begin
+      ring_clk = ~ring_clk;
+      #5.0;
+    end
+  end
+
+  // Drive and sample points away from the edges
+  event core_drive, core_sample, ring_drive, ring_sample, ring_tick;
+  longint core_cycle = 0;
+  int core_edges_since_release = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle = core_cycle + 1;
+    if (!core_rst_n) core_edges_since_release = 0;
+    else if (core_edges_since_release < 1000) core_edges_since_release++;
+    #(core_period / 4.0) -> core_drive;
+    #(core_period / 2.0) -> core_sample;
+  end
+
+  always @(posedge ring_clk) begin
+    #2.5 -> ring_drive;
+    #5.0 -> ring_sample;
+  end
+
+  // Verdict
+  int error_count = 0;
+  bit checks_armed = 1'b0;
+  string test_name = "";
+
+  function automatic void note(input string message);
+    $display("[%10.1f ns] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  function automatic void finish_bench();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("[%10.1f ns] %s: ERROR %s", $realtime, test_name, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("[%10.1f ns] %s: stopping after %0d errors", $realtime, test_name, error_count);
+      finish_bench();
+    end
+  endfunction
+
+  // Random numbers, one generator per source so that runs repeat exactly
+  logic [31:0] random_state [5];
+
+  function automatic logic [31:0] draw(input int source);
+    logic [31:0] value;
+    value = random_state[source];
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    random_state[source] = value;
+    return value;
+  endfunction
+
+  function automatic bit chance(input int source, input int percent);
+    return (draw(source) % 100) < percent;
+  endfunction
+
+  // Case storage
+  string slot_name [SLOTS];
+  logic [31:0] info_mem [SLOTS * INFO_DEPTH];
+  logic [127:0] pix_mem [SLOTS * PIX_DEPTH];
+  logic [63:0] cflow_mem [SLOTS * CFLOW_DEPTH];
+  logic [63:0] homog_mem [SLOTS * HOMOG_DEPTH];
+  logic [63:0] flow_mem [SLOTS * FLOW_DEPTH];
+
+  function automatic int info(input int slot, input int field);
+    return int'(info_mem[slot * INFO_DEPTH + field]);
+  endfunction
+
+  function automatic int stream_count(input int slot, input int stream);
+    return info(slot, stream);
+  endfunction
+
+  function automatic int flow_count(input int slot);
+    return info(slot, 3);
+  endfunction
+
+  function automatic int level_width(input int slot, input int level);
+    return info(slot, 4) >> level;
+  endfunction
+
+  function automatic int level_height(input int slot, input int level);
+    return info(slot, 5) >> level;
+  endfunction
+
+  function automatic int strip_width(input int width, input int strip);
+    return (width - 64 * strip) < 64 ? width - 64 * strip : 64;
+  endfunction
+
+  // Find the first flow-out beat of a row
+  function automatic int flow_row_start(input int slot, input int level, input int strip, input int row);
+    int beat;
+    beat = 0;
+    for (int n = 3; n >= 0; n--) begin
+      for (int s = 0; 64 * s < level_width(slot, n); s++) begin
+        if (n == level && s == strip) return beat + row * (strip_width(level_width(slot, n), s) / 2);
+        beat += level_height(slot, n) * (strip_width(level_width(slot, n), s) / 2);
+      end
+    end
+    return -1;
+  endfunction
+
+  // Name the place of a flow-out beat
+  function automatic string flow_place(input int slot, input int beat);
+    int first;
+    int per_row;
+    first = 0;
+    for (int n = 3; n >= 0; n--) begin
+      for (int s = 0; 64 * s < level_width(slot, n); s++) begin
+        per_row = strip_width(level_width(slot, n), s) / 2;
+        if (beat < first + level_height(slot, n) * per_row) begin
+          return $sformatf("level %0d strip %0d row %0d columns %0d and %0d", n, s, (beat - first) / per_row,
+                           64 * s + 2 * ((beat - first) % per_row), 64 * s + 2 * ((beat - first) % per_row) + 1);
+        end
+        first += level_height(slot, n) * per_row;
+      end
+    end
+    return "beyond the frame";
+  endfunction
+
+  // Check that a stream file was read whole
+  function automatic void check_loaded(input string name, input string file, input int count, input int depth,
+                                       input logic [127:0] last, input logic [127:0] after, input logic [127:0] empty);
+    if (count > depth) begin
+      fail($sformatf("case %s: %s holds %0d beats, more than the bench stores (%0d)", name, file, count, depth));
+    end else if (count > 0 && last == empty) begin
+      fail($sformatf("case %s: %s is missing or shorter than the %0d beats that info.hex gives", name, file, count));
+    end else if (count > 0 && count < depth && after != empty) begin
+      fail($sformatf("case %s: %s is longer than the %0d beats that info.hex gives", name, file, count));
+    end
+  endfunction
+
+  task automatic load_case(input int slot, input string name);
+    string folder;
+    int width;
+    int height;
+    int expected_pix;
+    int expected_cflow;
+    int expected_homog;
+    int expected_flow;
+    int expected_rows;
+    int expected_strips;
+    folder = {"tests/cases/", name, "/"};
+    slot_name[slot] = name;
+    note($sformatf("load case %s into slot %0d", name, slot));
+
+    // Mark every entry empty before reading
+    for (int k = 0; k < INFO_DEPTH; k++) info_mem[slot * INFO_DEPTH + k] = EMPTY;
+    for (int k = 0; k < PIX_DEPTH; k++) pix_mem[slot * PIX_DEPTH + k] = {4{EMPTY}};
+    for (int k = 0; k < CFLOW_DEPTH; k++) cflow_mem[slot * CFLOW_DEPTH + k] = {2{EMPTY}};
+    for (int k = 0; k < HOMOG_DEPTH; k++) homog_mem[slot * HOMOG_DEPTH + k] = {2{EMPTY}};
+    for (int k = 0; k < FLOW_DEPTH; k++) flow_mem[slot * FLOW_DEPTH + k] = {2{EMPTY}};
+
+    $readmemh({folder, "info.hex"}, info_mem, slot * INFO_DEPTH);
+    if (info_mem[slot * INFO_DEPTH + 16] == EMPTY || info_mem[slot * INFO_DEPTH + 17] != EMPTY) begin
+      fail($sformatf("case %s: info.hex is missing or does not hold 17 values", name));
+      return;
+    end
+    $readmemh({folder, "pix.hex"}, pix_mem, slot * PIX_DEPTH);
+    $readmemh({folder, "cflow.hex"}, cflow_mem, slot * CFLOW_DEPTH);
+    $readmemh({folder, "homog.hex"}, homog_mem, slot * HOMOG_DEPTH);
+    $readmemh({folder, "flow.hex"}, flow_mem, slot * FLOW_DEPTH);
+
+    // Check the frame size against the register ranges
+    width = info(slot, 4);
+    height = info(slot, 5);
+    if (width % 16 != 0 || width < 128 || width > 4096 || height % 8 != 0 || height < 16 || height > 2304) begin
+      fail($sformatf("case %s: frame %0d x %0d is outside the FRAME_WIDTH and FRAME_HEIGHT ranges", name, width, height));
+      return;
+    end
+
+    // Count the beats of every stream from the frame size
+    expected_pix = 0;
+    expected_cflow = 0;
+    expected_homog = 0;
+    expected_flow = 0;
+    expected_rows = 0;
+    expected_strips = 0;
+    for (int n = 3; n >= 0; n--) begin
+      for (int s = 0; 64 * s < level_width(slot, n); s++) begin
+        expected_pix += (level_height(slot, n) + 47) * 17;
+        if (n < 3) expected_cflow += level_height(slot, n) * 16;
+        if (n == 3) expected_homog += level_height(slot, n) * 3;
+        expected_flow += level_height(slot, n) * (strip_width(level_width(slot, n), s) / 2);
+        expected_rows += level_height(slot, n);
+        expected_strips++;
+      end
+    end
+    if (info(slot, 0) != expected_pix || info(slot, 1) != expected_cflow || info(slot, 2) != expected_homog ||
+        info(slot, 3) != expected_flow || info(slot, 15) != expected_rows || info(slot, 16) != expected_strips) begin
+      fail($sformatf("case %s: info.hex counts %0d/%0d/%0d/%0d beats, %0d passes and %0d strips; the frame size gives %0d/%0d/%0d/%0d, %0d and %0d",
+                     name, info(slot, 0), info(slot, 1), info(slot, 2), info(slot, 3), info(slot, 15), info(slot, 16),
+                     expected_pix, expected_cflow, expected_homog, expected_flow, expected_rows, expected_strips));
+      return;
+    end
+
+    check_loaded(name, "pix.hex", info(slot, 0), PIX_DEPTH, pix_mem[slot * PIX_DEPTH + info(slot, 0) - 1],
+                 pix_mem[slot * PIX_DEPTH + info(slot, 0)], {4{EMPTY}});
+    check_loaded(name, "cflow.hex", info(slot, 1), CFLOW_DEPTH, {64'b0, cflow_mem[slot * CFLOW_DEPTH + info(slot, 1) - 1]},
+                 {64'b0, cflow_mem[slot * CFLOW_DEPTH + info(slot, 1)]}, {64'b0, {2{EMPTY}}});
+    check_loaded(name, "homog.hex", info(slot, 2), HOMOG_DEPTH, {64'b0, homog_mem[slot * HOMOG_DEPTH + info(slot, 2) - 1]},
+                 {64'b0, homog_mem[slot * HOMOG_DEPTH + info(slot, 2)]}, {64'b0, {2{EMPTY}}});
+    check_loaded(name, "flow.hex", info(slot, 3), FLOW_DEPTH, {64'b0, flow_mem[slot * FLOW_DEPTH + info(slot, 3) - 1]},
+                 {64'b0, flow_mem[slot * FLOW_DEPTH + info(slot, 3)]}, {64'b0, {2{EMPTY}}});
+    note($sformatf("case %s: %0d x %0d, LAMBDA %0d, REACH %0d, %0d pixel-in, %0d coarser-flow-in, %0d homography-in and %0d flow-out beats",
+                   name, width, height, info(slot, 6), info(slot, 7), info(slot, 0), info(slot, 1), info(slot, 2), info(slot, 3)));
+  endtask
+
+  // Stream state
+  int plan [$];
+  int feed_frame [3] = '{0, 0, 0};
+  int feed_beat [3] = '{0, 0, 0};
+  bit feed_offered [3] = '{0, 0, 0};
+  logic [127:0] feed_data [3] = '{'0, '0, '0};
+  longint feed_taken [3] = '{0, 0, 0};
+  int gap_percent [3] = '{0, 0, 0};
+  int ready_percent = 100;
+  bit ready_hold = 1'b0;
+  int flow_frame = 0;
+  int flow_beat = 0;
+  int frames_done = 0;
+  longint flow_taken = 0;
+  longint frame_end_cycle = 0;
+  longint last_activity_cycle = 0;
+  longint beat_cycle [FLOW_DEPTH];
+  logic flow_last_valid = 1'b0;
+  logic flow_last_ready = 1'b0;
+  logic [63:0] flow_last_data = '0;
+
+  // Restart every stream on a new list of frames, given by slot
+  function automatic void streams_restart(input int first = -1, input int second = -1, input int third = -1);
+    plan.delete();
+    if (first >= 0) plan.push_back(first);
+    if (second >= 0) plan.push_back(second);
+    if (third >= 0) plan.push_back(third);
+    for (int stream = 0; stream < 3; stream++) begin
+      feed_frame[stream] = 0;
+      feed_beat[stream] = 0;
+      feed_offered[stream] = 1'b0;
+    end
+    flow_frame = 0;
+    flow_beat = 0;
+    frames_done = 0;
+    flow_last_valid = 1'b0;
+  endfunction
+
+  function automatic logic [127:0] stream_beat(input int stream, input int slot, input int beat);
+    case (stream)
+      PIXEL: return pix_mem[slot * PIX_DEPTH + beat];
+      COARSE: return {64'b0, cflow_mem[slot * CFLOW_DEPTH + beat]};
+      default: return {64'b0, homog_mem[slot * HOMOG_DEPTH + beat]};
+    endcase
+  endfunction
+
+  // Skip frames that have no beats on a stream
+  function automatic void settle_feed(input int stream);
+    while (feed_frame[stream] < plan.size() && feed_beat[stream] >= stream_count(plan[feed_frame[stream]], stream)) begin
+      feed_frame[stream]++;
+      feed_beat[stream] = 0;
+    end
+  endfunction
+
+  function automatic logic [127:0] idle_data(input int stream);
+    return {draw(stream), draw(stream), draw(stream), draw(stream)};
+  endfunction
+
+  function automatic void drive_inputs();
+    logic [31:0] noise;
+    for (int stream = 0; stream < 3; stream++) begin
+      settle_feed(stream);
+      if (!core_rst_n) begin
+        feed_offered[stream] = 1'b0;
+      end else if (!feed_offered[stream] && feed_frame[stream] < plan.size() && !chance(stream, gap_percent[stream])) begin
+        feed_offered[stream] = 1'b1;
+        feed_data[stream] = stream_beat(stream, plan[feed_frame[stream]], feed_beat[stream]);
+
+        // Fill the ignored top byte of pixel-in with noise
+        if (stream == PIXEL) begin
+          noise = draw(stream);
+          feed_data[stream][127:120] = noise[7:0];
+        end
+      end
+    end
+    // Drive noise on the data of idle streams
+    for (int stream = 0; stream < 3; stream++) begin
+      if (!feed_offered[stream]) feed_data[stream] = idle_data(stream);
+    end
+    pix_in_valid = feed_offered[PIXEL];
+    pix_in_data = feed_data[PIXEL];
+    cflow_in_valid = feed_offered[COARSE];
+    cflow_in_data = feed_data[COARSE][63:0];
+    homog_in_valid = feed_offered[HOMOGRAPHY];
+    homog_in_data = feed_data[HOMOGRAPHY][63:0];
+  endfunction
+
+  function automatic void sample_inputs();
+    logic [2:0] ready;
+    ready = {homog_in_ready, cflow_in_ready, pix_in_ready};
+    for (int stream = 0; stream < 3; stream++) begin
+      if (feed_offered[stream] && ready[stream] === 1'b1) begin
+        feed_taken[stream]++;
+        feed_beat[stream]++;
+        feed_offered[stream] = 1'b0;
+        last_activity_cycle = core_cycle;
+      end
+    end
+  endfunction
+
+  function automatic void take_flow_beat();
+    int slot;
+    logic [63:0] expected;
+    if (flow_frame >= plan.size()) begin
+      fail($sformatf("flow-out beat %h arrived with no frame running", flow_out_data));
+      return;
+    end
+    slot = plan[flow_frame];
+    expected = flow_mem[slot * FLOW_DEPTH + flow_beat];
+    if (flow_out_data !== expected) begin
+      fail($sformatf("flow mismatch in frame %0d (case %s), beat %0d, %s: got u %0d v %0d, u %0d v %0d, expected u %0d v %0d, u %0d v %0d",
+                     flow_frame + 1, slot_name[slot], flow_beat, flow_place(slot, flow_beat),
+                     $signed(flow_out_data[15:0]), $signed(flow_out_data[31:16]), $signed(flow_out_data[47:32]), $signed(flow_out_data[63:48]),
+                     $signed(expected[15:0]), $signed(expected[31:16]), $signed(expected[47:32]), $signed(expected[63:48])));
+    end
+    beat_cycle[flow_beat] = core_cycle + 1;
+    last_activity_cycle = core_cycle;
+    flow_beat++;
+    flow_taken++;
+    if (flow_beat == flow_count(slot)) begin
+      frames_done++;
+      frame_end_cycle = core_cycle + 1;
+      note($sformatf("frame %0d (case %s) complete, %0d flow-out beats compared", flow_frame + 1, slot_name[slot], flow_beat));
+      flow_frame++;
+      flow_beat = 0;
+    end
+  endfunction
+
+  function automatic void drive_ready();
+    flow_out_ready = !ready_hold && chance(READY_SOURCE, ready_percent);
+  endfunction
+
+  function automatic void sample_flow();
+    bit live;
+    live = checks_armed && core_rst_n && core_edges_since_release > 2;
+    if (live && $isunknown({pix_in_ready, cflow_in_ready, homog_in_ready, flow_out_valid})) begin
+      fail("a ready or flow_out_valid is unknown");
+    end
+    if (live && flow_last_valid && !flow_last_ready && (flow_out_valid !== 1'b1 || flow_out_data !== flow_last_data)) begin
+      fail("flow-out dropped or changed a beat before it was taken");
+    end
+    if (core_rst_n && flow_out_valid === 1'b1 && flow_out_ready) take_flow_beat();
+    flow_last_valid = core_rst_n && flow_out_valid === 1'b1;
+    flow_last_ready = flow_out_ready;
+    flow_last_data = flow_out_data;
+  endfunction
+
+  // Keep every ready and flow_out_valid low until the first edge after the synchronized reset ends
+  function automatic void check_core_quiet();
+    if (checks_armed && (!core_rst_n || core_edges_since_release <= 2)) begin
+      if ({pix_in_ready, cflow_in_ready, homog_in_ready, flow_out_valid} !== 4'b0000) begin
+        fail($sformatf("ready %b%b%b or flow_out_valid %b is not low during the core reset",
+                       pix_in_ready, cflow_in_ready, homog_in_ready, flow_out_valid));
+      end
+    end
+  endfunction
+
+  initial begin : stream_engine
+    forever begin
+      @(core_drive);
+      drive_inputs();
+      drive_ready();
+      @(core_sample);
+      check_core_quiet();
+      sample_inputs();
+      sample_flow();
+    end
+  end
+
+  // Register model
+  logic [15:0] model [256];
+  int config_lanes = 0;
+
+  function automatic logic [15:0] writable_mask(input logic [7:0] address);
+    case (address)
+      REG_FRAME_WIDTH, REG_FRAME_HEIGHT, REG_LAMBDA, REG_BAND_ORIGIN_3, REG_BAND_ORIGIN_2, REG_BAND_ORIGIN_1,
+      REG_BAND_ORIGIN_0: return 16'hFFFF;
+      REG_REACH: return 16'h000F;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  function automatic bit is_status(input logic [7:0] address);
+    return address == REG_STATUS || address == REG_REACH_COUNT || address == REG_OFFSET_COUNT ||
+           address == REG_SAT_COUNT || address == REG_FRAME_COUNT;
+  endfunction
+
+  function automatic void model_reset();
+    for (int address = 0; address < 256; address++) model[address] = 16'h0000;
+    model[REG_FRAME_WIDTH] = 16'd3840;
+    model[REG_FRAME_HEIGHT] = 16'd2160;
+    model[REG_LAMBDA] = 16'd64;
+    model[REG_REACH] = 16'd2;
+    model[REG_ID] = 16'h0FE1;
+  endfunction
+
+  // Ring history, one entry per ring_clk cycle
+  longint ring_index = 0;
+  logic history_in_valid [HISTORY];
+  logic [7:0] history_in_data [HISTORY];
+  logic history_out_valid [HISTORY];
+  logic [7:0] history_out_data [HISTORY];
+  bit history_reset [HISTORY];
+  bit history_packet [HISTORY];
+  logic [7:0] history_expect [HISTORY];
+  logic [7:0] history_mask [HISTORY];
+  bit history_low_byte [HISTORY];
+  bit history_high_byte [HISTORY];
+  logic [7:0] history_address [HISTORY];
+
+  int ring_latency = RING_LATENCY;
+  longint ring_checked = 0;
+  longint ring_first_byte = 0;
+  int parse_length = 0;
+  logic [7:0] parse_bytes [4];
+  longint parse_index [4];
+  logic [7:0] read_low = '0;
+  logic [15:0] ring_read_value = '0;
+  longint ring_reads_done = 0;
+  longint packets_executed = 0;
+  bit start_flag = 1'b0;
+  longint start_cycle = 0;
+
+  function automatic int place(input longint index);
+    return int'(index % longint'(HISTORY));
+  endfunction
+
+  // Record what the node must do with a packet that has ended
+  function automatic void resolve_packet(input int length);
+    logic [7:0] first;
+    logic [7:0] address;
+    logic [15:0] data;
+    bit executed;
+    first = parse_bytes[0];
+    executed = length == 4 && !first[7] && first[5:0] == NODE_ADDRESS;
+    for (int k = 0; k < length; k++) begin
+      history_packet[place(parse_index[k])] = 1'b1;
+      history_expect[place(parse_index[k])] = parse_bytes[k];
+      history_mask[place(parse_index[k])] = 8'hFF;
+      history_low_byte[place(parse_index[k])] = 1'b0;
+      history_high_byte[place(parse_index[k])] = 1'b0;
+    end
+
+    // Allow the response bit on a packet cut after a byte that arrives after its first byte leaves,
+    // because the cut cannot be seen in time
+    if (length < 4 && length >= ring_latency) history_mask[place(parse_index[0])] = 8'h7F;
+    if (!executed) return;
+
+    packets_executed++;
+    history_expect[place(parse_index[0])] = first | 8'h80;
+    address = parse_bytes[1];
+    data = {parse_bytes[3], parse_bytes[2]};
+    if (first[6]) begin
+      history_low_byte[place(parse_index[2])] = 1'b1;
+      history_high_byte[place(parse_index[3])] = 1'b1;
+      history_address[place(parse_index[3])] = address;
+      if (address == REG_STATUS) begin
+        history_expect[place(parse_index[2])] = 8'h00;
+        history_mask[place(parse_index[2])] = 8'hFC;
+        history_expect[place(parse_index[3])] = 8'h00;
+      end else if (is_status(address) || (address == REG_CONFIG && config_lanes == 0)) begin
+        history_mask[place(parse_index[2])] = 8'h00;
+        history_mask[place(parse_index[3])] = 8'h00;
+      end else if (address == REG_CONFIG) begin
+        history_expect[place(parse_index[2])] = 8'(config_lanes);
+        history_expect[place(parse_index[3])] = 8'h00;
+      end else begin
+        history_expect[place(parse_index[2])] = model[address][7:0];
+        history_expect[place(parse_index[3])] = model[address][15:8];
+      end
+    end else begin
+      model[address] = (model[address] & ~writable_mask(address)) | (data & writable_mask(address));
+      if (address == REG_CTRL && data[0]) start_flag = 1'b1;
+    end
+  endfunction
+
+  function automatic void parse_ring_input();
+    if (!ring_rst_n) begin
+      parse_length = 0;
+      model_reset();
+    end else if (ring_in_valid) begin
+      parse_bytes[parse_length] = ring_in_data;
+      parse_index[parse_length] = ring_index;
+      parse_length++;
+      if (parse_length == 4) begin
+        resolve_packet(4);
+        parse_length = 0;
+      end
+    end else if (parse_length > 0) begin
+      resolve_packet(parse_length);
+      parse_length = 0;
+    end
+  endfunction
+
+  // Compare the byte that left for one that entered
+  function automatic void check_ring_output(input longint entry);
+    longint leave;
+    bit near_reset;
+    logic [7:0] got;
+    leave = entry + longint'(ring_latency);
+    if (entry < 8 || !checks_armed) return;
+    near_reset = 1'b0;
+    for (longint k = entry; k <= leave; k++) near_reset |= history_reset[place(k)];
+    if (near_reset) begin
+      if (history_out_valid[place(leave)] !== 1'b0) fail("ring_out_valid is not low during the ring reset");
+      return;
+    end
+    if (history_out_valid[place(leave)] !== history_in_valid[place(entry)]) begin
+      fail($sformatf("ring_out_valid is %b %0d cycles after ring_in_valid %b", history_out_valid[place(leave)],
+                     ring_latency, history_in_valid[place(entry)]));
+      return;
+    end
+    if (history_in_valid[place(entry)] !== 1'b1 || !history_packet[place(entry)]) return;
+    got = history_out_data[place(leave)];
+    if ((got & history_mask[place(entry)]) !== (history_expect[place(entry)] & history_mask[place(entry)])) begin
+      fail($sformatf("ring byte %h left as %h, expected %h (mask %h)", history_in_data[place(entry)], got,
+                     history_expect[place(entry)], history_mask[place(entry)]));
+    end
+    if (history_low_byte[place(entry)]) read_low = got;
+    if (history_high_byte[place(entry)]) begin
+      ring_read_value = {got, read_low};
+      ring_reads_done++;
+      if (history_address[place(entry)] == REG_CONFIG && config_lanes == 0) begin
+        if (ring_read_value != 16'd4 && ring_read_value != 16'd2) fail($sformatf("CONFIG reads %h, not 2 or 4 lanes", ring_read_value));
+        else config_lanes = int'(ring_read_value);
+      end
+    end
+  endfunction
+
+  // Take the delay of the first byte that comes out, where the run does not hold the node to two cycles
+  function automatic void measure_ring_latency();
+    if (ring_latency != 0 || !checks_armed || !ring_rst_n) return;
+    if (ring_first_byte == 0 && ring_in_valid) ring_first_byte = ring_index;
+    if (ring_first_byte != 0 && ring_out_valid === 1'b1) begin
+      ring_latency = int'(ring_index - ring_first_byte);
+      note($sformatf("the ring node passes bytes on %0d cycles after they enter (the interface page gives %0d)",
+                     ring_latency, RING_LATENCY));
+    end else if (ring_first_byte != 0 && ring_index - ring_first_byte > RING_LATENCY_MOST) begin
+      fail("no byte came out of the ring node");
+      finish_bench();
+    end
+  endfunction
+
+  initial begin : ring_monitor
+    for (int k = 0; k < HISTORY; k++) begin
+      history_in_valid[k] = 1'b0;
+      history_in_data[k] = '0;
+      history_out_valid[k] = 1'b0;
+      history_out_data[k] = '0;
+      history_reset[k] = 1'b1;
+      history_packet[k] = 1'b0;
+      history_expect[k] = '0;
+      history_mask[k] = '0;
+      history_low_byte[k] = 1'b0;
+      history_high_byte[k] = 1'b0;
+      history_address[k] = '0;
+    end
+    forever begin
+      @(ring_sample);
+      ring_index++;
+      history_in_valid[place(ring_index)] = ring_in_valid;
+      history_in_data[place(ring_index)] = ring_in_data;
+      history_out_valid[place(ring_index)] = ring_out_valid;
+      history_out_data[place(ring_index)] = ring_out_data;
+      history_reset[place(ring_index)] = !ring_rst_n;
+      history_packet[place(ring_index)] = 1'b0;
+      history_low_byte[place(ring_index)] = 1'b0;
+      history_high_byte[place(ring_index)] = 1'b0;
+      parse_ring_input();
+      measure_ring_latency();
+      while (ring_latency > 0 && ring_checked + longint'(ring_latency) + 1 <= ring_index) begin
+        ring_checked++;
+        check_ring_output(ring_checked);
+      end
+      -> ring_tick;
+    end
+  end
+
+  // Take the time of the ring_clk edge that accepts START
+  always @(posedge ring_clk) begin
+    if (start_flag) begin
+      start_flag = 1'b0;
+      start_cycle = core_cycle;
+    end
+  end
+
+  // Ring driver
+  logic [8:0] ring_queue [$];
+
+  function automatic void queue_packet(input logic [7:0] first, input logic [7:0] address, input logic [15:0] data,
+                                       input int length = 4);
+    logic [7:0] bytes [4];
+    bytes = '{first, address, data[7:0], data[15:8]};
+    for (int k = 0; k < length; k++) ring_queue.push_back({1'b1, bytes[k]});
+  endfunction
+
+  function automatic void queue_gap(input int cycles);
+    logic [31:0] noise;
+    for (int k = 0; k < cycles; k++) begin
+      noise = draw(RING_SOURCE);
+      ring_queue.push_back({1'b0, noise[7:0]});
+    end
+  endfunction
+
+  function automatic void queue_write(input logic [7:0] address, input logic [15:0] data);
+    queue_packet({2'b00, NODE_ADDRESS}, address, data);
+  endfunction
+
+  // Drive the queued bytes on consecutive cycles, then wait until the last has been checked
+  task automatic ring_flush(input bit wait_reply = 1'b1);
+    logic [8:0] entry;
+    logic [31:0] noise;
+    longint last;
+    last = ring_index;
+    while (ring_queue.size() > 0) begin
+      entry = ring_queue.pop_front();
+      @(ring_drive);
+      ring_in_valid = entry[8];
+      ring_in_data = entry[7:0];
+      last = ring_index + 1;
+    end
+    @(ring_drive);
+    noise = draw(RING_SOURCE);
+    ring_in_valid = 1'b0;
+    ring_in_data = noise[7:0];
+    if (wait_reply) begin
+      while (ring_latency == 0 || ring_index < last + longint'(ring_latency) + 1) @(ring_tick);
+    end
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] data);
+    queue_write(address, data);
+    ring_flush();
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [15:0] value);
+    longint reads_before;
+    logic [31:0] noise;
+    reads_before = ring_reads_done;
+    noise = draw(RING_SOURCE);
+    queue_packet({2'b01, NODE_ADDRESS}, address, noise[15:0]);
+    ring_flush();
+    if (ring_reads_done != reads_before + 1) fail($sformatf("read of register %h got no reply", address));
+    value = ring_read_value;
+  endtask
+
+  task automatic ring_wait(input int cycles);
+    repeat (cycles) @(ring_tick);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [15:0] expected, input string name);
+    logic [15:0] value;
+    ring_read(address, value);
+    if (value !== expected) fail($sformatf("%s reads %h, expected %h", name, value, expected));
+  endtask
+
+  // Read every register with a known value; the monitor compares them
+  task automatic read_registers();
+    logic [15:0] value;
+    logic [7:0] addresses [12];
+    addresses = '{REG_CTRL, REG_FRAME_WIDTH, REG_FRAME_HEIGHT, REG_LAMBDA, REG_REACH, REG_BAND_ORIGIN_3, REG_BAND_ORIGIN_2,
+                  REG_BAND_ORIGIN_1, REG_BAND_ORIGIN_0, REG_CONFIG, REG_ID, 8'h06};
+    foreach (addresses[k]) ring_read(addresses[k], value);
+  endtask
+
+  task automatic write_case_registers(input int slot);
+    note($sformatf("write the registers of case %s", slot_name[slot]));
+    queue_write(REG_FRAME_WIDTH, 16'(info(slot, 4)));
+    queue_write(REG_FRAME_HEIGHT, 16'(info(slot, 5)));
+    queue_write(REG_LAMBDA, 16'(info(slot, 6)));
+    queue_write(REG_REACH, 16'(info(slot, 7)));
+    queue_write(REG_BAND_ORIGIN_3, 16'(info(slot, 8)));
+    queue_write(REG_BAND_ORIGIN_2, 16'(info(slot, 9)));
+    queue_write(REG_BAND_ORIGIN_1, 16'(info(slot, 10)));
+    queue_write(REG_BAND_ORIGIN_0, 16'(info(slot, 11)));
+    ring_flush();
+  endtask
+
+  task automatic write_start();
+    note("write START");
+    ring_write(REG_CTRL, 16'h0001);
+  endtask
+
+  // Poll STATUS until its two bits read as wanted
+  task automatic wait_status(input logic [1:0] wanted, input int limit, input string what);
+    logic [15:0] value;
+    longint first;
+    first = ring_index;
+    ring_read(REG_STATUS, value);
+    while (value[1:0] !== wanted) begin
+      if (ring_index - first > longint'(limit)) begin
+        fail($sformatf("STATUS still reads %h after %0d ring_clk cycles, waiting for %s", value, limit, what));
+        return;
+      end
+      ring_read(REG_STATUS, value);
+    end
+  endtask
+
+  task automatic expect_status(input logic [15:0] expected, input string what);
+    expect_register(REG_STATUS, expected, {"STATUS ", what});
+  endtask
+
+  // Wait for frames to complete, with a bound on the wait and on the time without any transfer
+  task automatic wait_frames(input int count, input longint limit);
+    longint first;
+    first = core_cycle;
+    last_activity_cycle = core_cycle;
+    while (frames_done < count) begin
+      @(core_sample);
+      if (core_cycle - first > limit) begin
+        fail($sformatf("time-out: %0d of %0d frames after %0d core_clk cycles", frames_done, count, limit));
+        finish_bench();
+      end
+      if (core_cycle - last_activity_cycle > 40000) begin
+        fail($sformatf("no stream transfer for 40000 core_clk cycles, at flow-out beat %0d of frame %0d", flow_beat, flow_frame + 1));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Wait until flow-out of the current frame reaches a beat
+  task automatic wait_flow_beat(input int frame, input int beat, input longint limit);
+    longint first;
+    first = core_cycle;
+    while (flow_frame < frame || (flow_frame == frame && flow_beat < beat)) begin
+      @(core_sample);
+      if (core_cycle - first > limit) begin
+        fail($sformatf("time-out waiting for flow-out beat %0d of frame %0d", beat, frame + 1));
+        finish_bench();
+      end
+    end
+  endtask
+
+  // Check that every input beat of the list of frames was taken
+  function automatic void check_drained();
+    for (int stream = 0; stream < 3; stream++) begin
+      settle_feed(stream);
+      if (feed_frame[stream] != plan.size()) begin
+        fail($sformatf("stream %0d still holds beat %0d of frame %0d after the last frame", stream, feed_beat[stream],
+                       feed_frame[stream] + 1));
+      end
+    end
+  endfunction
+
+  function automatic longint inputs_taken();
+    return feed_taken[PIXEL] + feed_taken[COARSE] + feed_taken[HOMOGRAPHY];
+  endfunction
+
+  // Compare the event counters and FRAME_COUNT once the block is idle
+  task automatic check_counters(input int slot, input int frame_count);
+    wait_status(2'b00, 2000, "the end of the frame");
+    ring_wait(STATUS_AGE + 6);
+    expect_register(REG_REACH_COUNT, 16'(info(slot, 12)), "REACH_COUNT");
+    expect_register(REG_OFFSET_COUNT, 16'(info(slot, 13)), "OFFSET_COUNT");
+    expect_register(REG_SAT_COUNT, 16'(info(slot, 14)), "SAT_COUNT");
+    expect_register(REG_FRAME_COUNT, 16'(frame_count), "FRAME_COUNT");
+    expect_status(16'h0000, "after the frame");
+    note($sformatf("counters of case %s checked", slot_name[slot]));
+  endtask
+
+  // Resets, asserted at a drive point and held for the minimum length
+  task automatic core_reset_pulse();
+    real deadline;
+    @(core_drive);
+    core_rst_n = 1'b0;
+    deadline = $realtime + RESET_NS;
+    while ($realtime < deadline) @(core_drive);
+    core_rst_n = 1'b1;
+  endtask
+
+  // Hold ring_rst_n low for four ring_clk cycles from the current drive point, then wait until a
+  // packet can arrive on the third edge after the synchronized reset ends
+  task automatic ring_reset_now();
+    ring_rst_n = 1'b0;
+    repeat (4) @(ring_drive);
+    ring_rst_n = 1'b1;
+    repeat (3) @(ring_drive);
+  endtask
+
+  task automatic ring_reset_pulse();
+    @(ring_drive);
+    ring_reset_now();
+  endtask
+
+  // Assert the ring reset at the current ring drive point and the core reset at the next core drive point
+  task automatic reset_now(input bit core, input bit ring);
+    fork
+      if (ring) ring_reset_now();
+      if (core) core_reset_pulse();
+    join
+  endtask
+
+  task automatic both_reset_pulse();
+    @(ring_drive);
+    reset_now(1'b1, 1'b1);
+  endtask
+
+  // Tests
+  task automatic run_case(input string name, input bit figures, input int gap, input int ready);
+    longint frame_cycles;
+    longint pass_cycles;
+    longint strip_cycles;
+    longint interval;
+    int rows;
+    int first;
+    int last;
+    load_case(0, name);
+    if (error_count > 0) return;
+    gap_percent = '{gap, gap, gap};
+    ready_percent = ready;
+    streams_restart(0);
+    write_case_registers(0);
+    read_registers();
+    write_start();
+    wait_status(2'b01, 200, "the frame to start");
+    wait_frames(1, 400000);
+    check_drained();
+    frame_cycles = frame_end_cycle - start_cycle;
+    note($sformatf("frame of case %s took %0d core_clk cycles", name, frame_cycles));
+    if (figures) begin
+      // Measure the pass from the middle rows of every full level-0 strip
+      interval = 0;
+      rows = 0;
+      for (int s = 0; 64 * s < level_width(0, 0); s++) begin
+        if (strip_width(level_width(0, 0), s) == 64) begin
+          first = flow_row_start(0, 0, s, level_height(0, 0) / 4);
+          last = flow_row_start(0, 0, s, 3 * level_height(0, 0) / 4);
+          interval += beat_cycle[last] - beat_cycle[first];
+          rows += level_height(0, 0) / 2;
+        end
+      end
+      pass_cycles = rows > 0 ? (interval + longint'(rows) - 1) / longint'(rows) : 0;
+      strip_cycles = (frame_cycles - longint'(info(0, 15)) * pass_cycles + longint'(info(0, 16)) - 1) / longint'(info(0, 16));
+      $display("FIGURE pass_cycles %0d", pass_cycles);
+      $display("FIGURE strip_cycles %0d", strip_cycles);
+      $display("FIGURE lanes %0d", config_lanes);
+      $display("FIGURE cycles %0d", frame_cycles);
+    end
+    check_counters(0, 1);
+  endtask
+
+  // Hold flow_out_ready low, and see the inputs stop once the spare rows are full
+  task automatic hold_ready(input int cycles, input int quiet);
+    longint taken;
+    note($sformatf("hold flow_out_ready low for %0d cycles at flow-out beat %0d", cycles, flow_beat));
+    ready_hold = 1'b1;
+    repeat (cycles - quiet) @(core_sample);
+    taken = inputs_taken();
+    repeat (quiet) @(core_sample);
+    if (inputs_taken() != taken) begin
+      fail($sformatf("%0d input beats were taken in the last %0d cycles of a flow_out_ready-low period",
+                     inputs_taken() - taken, quiet));
+    end
+    ready_hold = 1'b0;
+  endtask
+
+  task automatic run_stalls();
+    load_case(0, "small");
+    if (error_count > 0) return;
+    gap_percent = '{35, 50, 50};
+    ready_percent = 60;
+    streams_restart(0);
+    write_case_registers(0);
+    write_start();
+    wait_flow_beat(0, flow_row_start(0, 0, 0, level_height(0, 0) / 2), 400000);
+    hold_ready(4000, 1500);
+    wait_flow_beat(0, flow_row_start(0, 0, 1, level_height(0, 0) / 3), 400000);
+    hold_ready(4000, 1500);
+    wait_frames(1, 400000);
+    check_drained();
+    check_counters(0, 1);
+  endtask
+
+  // Check that nothing runs and nothing is taken
+  task automatic expect_idle(input string what);
+    longint taken;
+    taken = inputs_taken();
+    ring_wait(STATUS_AGE + 6);
+    expect_status(16'h0000, what);
+    ring_wait(100);
+    expect_status(16'h0000, what);
+    if (inputs_taken() != taken) fail($sformatf("input beats were taken %s", what));
+  endtask
+
+  task automatic run_ring();
+    logic [15:0] value;
+    logic [5:0] foreign [6];
+    logic [7:0] counters [3];
+    logic [7:0] unused [14];
+    int most;
+    load_case(0, "small");
+    load_case(1, "small2");
+    if (error_count > 0) return;
+    gap_percent = '{5, 5, 5};
+    ready_percent = 90;
+    streams_restart(0, 1);
+    write_case_registers(0);
+
+    // Write START and the registers of small2 on the following ring cycles
+    note("write START, then the registers of case small2 on the next ring cycles");
+    queue_write(REG_CTRL, 16'h0001);
+    queue_write(REG_LAMBDA, 16'(info(1, 6)));
+    queue_write(REG_REACH, 16'(info(1, 7)));
+    queue_write(REG_BAND_ORIGIN_3, 16'(info(1, 8)));
+    queue_write(REG_BAND_ORIGIN_2, 16'(info(1, 9)));
+    queue_write(REG_BAND_ORIGIN_1, 16'(info(1, 10)));
+    queue_write(REG_BAND_ORIGIN_0, 16'(info(1, 11)));
+    ring_flush();
+    wait_status(2'b01, 200, "busy without a pending start");
+    read_registers();
+
+    // Hold a second START while busy, and ignore a third
+    write_start();
+    ring_wait(STATUS_AGE + 6);
+    expect_status(16'h0003, "with a frame running and a start pending");
+    ring_write(REG_LAMBDA, 16'd64);
+    ring_write(REG_REACH, 16'hFFF5);
+    write_start();
+    ring_wait(STATUS_AGE + 6);
+    expect_status(16'h0003, "after a START that must be ignored");
+
+    // Pass packets for other nodes and answered packets unchanged
+    note("send packets for other nodes and answered packets");
+    foreign = '{6'h2D, 6'h2E, 6'h28, 6'h24, 6'h3C, 6'h0C};
+    foreach (foreign[k]) begin
+      queue_packet({2'b00, foreign[k]}, REG_LAMBDA, 16'h1111);
+      queue_packet({2'b01, foreign[k]}, REG_ID, 16'h2222);
+    end
+    queue_packet({2'b10, NODE_ADDRESS}, REG_LAMBDA, 16'h3333);
+    queue_packet({2'b11, NODE_ADDRESS}, REG_LAMBDA, 16'h4444);
+    queue_packet({2'b10, NODE_ADDRESS}, REG_CTRL, 16'h0001);
+    ring_flush();
+    ring_wait(3);
+
+    // Drop valid inside packets, then start a new one on the next valid byte
+    note("drop valid inside packets");
+    queue_packet({2'b00, NODE_ADDRESS}, REG_LAMBDA, 16'h5555, 1);
+    queue_gap(1);
+    queue_packet({2'b00, NODE_ADDRESS}, REG_LAMBDA, 16'h5555, 2);
+    queue_gap(1);
+    queue_packet({2'b00, NODE_ADDRESS}, REG_LAMBDA, 16'h5555, 3);
+    queue_gap(1);
+    queue_packet({2'b01, NODE_ADDRESS}, REG_ID, 16'h5555, 3);
+    queue_gap(2);
+    queue_packet({2'b00, NODE_ADDRESS}, REG_CTRL, 16'h0001, 3);
+    queue_gap(1);
+    queue_packet({2'b00, NODE_ADDRESS}, REG_BAND_ORIGIN_3, 16'h0000, 2);
+    queue_gap(1);
+    queue_write(REG_BAND_ORIGIN_3, 16'h0102);
+    ring_flush();
+    read_registers();
+    ring_write(REG_BAND_ORIGIN_3, 16'(info(1, 8)));
+
+    // Write read-only and unused addresses
+    note("write read-only and unused addresses");
+    ring_write(REG_CTRL, 16'hFFFE);
+    ring_write(REG_STATUS, 16'hFFFF);
+    ring_read(REG_STATUS, value);
+    ring_write(REG_FRAME_COUNT, 16'hFFFF);
+    ring_read(REG_FRAME_COUNT, value);
+    if (int'(value) > frames_done) fail($sformatf("FRAME_COUNT reads %h after a write, with %0d frames done", value, frames_done));
+
+    // Keep each counter within the larger count of the two frames
+    counters = '{REG_REACH_COUNT, REG_OFFSET_COUNT, REG_SAT_COUNT};
+    foreach (counters[k]) begin
+      most = info(0, 12 + k) > info(1, 12 + k) ? info(0, 12 + k) : info(1, 12 + k);
+      ring_write(counters[k], 16'hFFFF);
+      ring_read(counters[k], value);
+      if (int'(value) > most) fail($sformatf("counter %h reads %h after a write, above the count of either frame", counters[k], value));
+    end
+    ring_write(REG_CONFIG, 16'hFFFF);
+    ring_write(REG_ID, 16'h0000);
+
+    // Write unused addresses, among them the aliases of used ones
+    unused = '{8'h06, 8'h07, 8'h0C, 8'h0F, 8'h14, 8'h18, 8'h1D, 8'h22, 8'h24, 8'h42, 8'h84, 8'h85, 8'h8B, 8'hFF};
+    foreach (unused[k]) ring_write(unused[k], 16'hFFFF);
+
+    // Read every address
+    note("read every address");
+    for (int address = 0; address < 256; address++) ring_read(8'(address), value);
+
+    // Run both frames and nothing after them
+    wait_frames(1, 400000);
+    ring_wait(STATUS_AGE + 6);
+    if (frames_done < 2) expect_status(16'h0001, "with the second frame running");
+    wait_frames(2, 400000);
+    check_drained();
+    check_counters(1, 2);
+    expect_idle("after the pending frame");
+  endtask
+
+  task automatic run_core_reset();
+    logic [15:0] value;
+    longint taken;
+    longint first;
+    load_case(0, "small");
+    if (error_count > 0) return;
+    gap_percent = '{10, 10, 10};
+    ready_percent = 80;
+    streams_restart(0, 0, 0);
+    write_case_registers(0);
+    write_start();
+    wait_status(2'b01, 200, "the first frame to start");
+    write_start();
+    wait_frames(1, 400000);
+    ring_wait(STATUS_AGE + 6);
+    expect_register(REG_FRAME_COUNT, 16'h0001, "FRAME_COUNT after one frame");
+
+    // Reach the middle of a level-0 strip with a beat waiting on every stream
+    wait_flow_beat(1, flow_row_start(0, 0, 0, level_height(0, 0) / 2), 400000);
+    note("wait for beats in flight on every stream");
+    ready_hold = 1'b1;
+    gap_percent = '{0, 0, 0};
+    first = core_cycle;
+    do begin
+      @(core_sample);
+      if (core_cycle - first > 20000) begin
+        fail("no cycle with beats in flight on every stream");
+        break;
+      end
+    end while (!(pix_in_valid && !pix_in_ready && cflow_in_valid && !cflow_in_ready && homog_in_valid && !homog_in_ready &&
+                 flow_out_valid === 1'b1));
+
+    // Assert the core reset alone
+    note("assert core_rst_n for the minimum length");
+    core_reset_pulse();
+    ready_hold = 1'b0;
+    streams_restart(0);
+    taken = inputs_taken();
+
+    // Access the ring on the first cycle after the reset ends
+    ring_read(REG_LAMBDA, value);
+    read_registers();
+    ring_wait(STATUS_AGE + 6);
+    expect_status(16'h0000, "after the core reset");
+    expect_register(REG_REACH_COUNT, 16'h0000, "REACH_COUNT after the core reset");
+    expect_register(REG_OFFSET_COUNT, 16'h0000, "OFFSET_COUNT after the core reset");
+    expect_register(REG_SAT_COUNT, 16'h0000, "SAT_COUNT after the core reset");
+    expect_register(REG_FRAME_COUNT, 16'h0000, "FRAME_COUNT after the core reset");
+    if (inputs_taken() != taken) fail("input beats were taken after the core reset before START");
+
+    // Run a new frame
+    write_start();
+    wait_frames(1, 400000);
+    check_drained();
+    check_counters(0, 1);
+  endtask
+
+  task automatic run_ring_reset();
+    logic [7:0] bytes [4];
+    load_case(0, "small");
+    if (error_count > 0) return;
+    gap_percent = '{10, 10, 10};
+    ready_percent = 80;
+    streams_restart(0);
+    write_case_registers(0);
+    write_start();
+    wait_status(2'b01, 200, "the frame to start");
+    write_start();
+    ring_wait(STATUS_AGE + 6);
+    expect_status(16'h0003, "with a frame running and a start pending");
+    wait_flow_beat(0, flow_row_start(0, 1, 0, level_height(0, 1) / 2), 400000);
+
+    // Assert the ring reset alone, with a write offered during it
+    note("assert ring_rst_n for the minimum length");
+    bytes = '{{2'b00, NODE_ADDRESS}, REG_REACH, 8'h07, 8'h00};
+    @(ring_drive);
+    ring_rst_n = 1'b0;
+    foreach (bytes[k]) begin
+      if (k > 0) @(ring_drive);
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[k];
+    end
+    @(ring_drive);
+    ring_rst_n = 1'b1;
+    ring_in_valid = 1'b0;
+
+    // Send a write whose first byte arrives on the third edge after the synchronized reset ends
+    repeat (3) @(ring_drive);
+    note("write LAMBDA on the first cycle after the ring reset");
+    ring_write(REG_LAMBDA, 16'h0123);
+    read_registers();
+    ring_wait(STATUS_AGE + 6);
+    expect_status(16'h0001, "after the ring reset, with the frame running");
+
+    // Finish the frame with the core's copy, and start nothing after it
+    wait_frames(1, 400000);
+    check_drained();
+    check_counters(0, 1);
+    expect_idle("after the ring reset lost the pending start");
+  endtask
+
+  // Reset at one ring_clk cycle of the register transfer after START, and see a consistent outcome
+  task automatic sweep_point(input int kind, input int offset);
+    string label;
+    logic [15:0] value;
+    longint taken;
+    label = $sformatf("%s reset %0d ring_clk cycles after START", kind == 0 ? "core" : kind == 1 ? "ring" : "both", offset);
+    streams_restart(0);
+    write_case_registers(0);
+    queue_write(REG_CTRL, 16'h0001);
+    ring_flush(1'b0);
+    repeat (offset) @(ring_drive);
+    reset_now(kind != 1, kind != 0);
+    if (kind != 1) streams_restart(0);
+    taken = inputs_taken();
+    ring_wait(2 * STATUS_AGE + 12);
+    ring_read(REG_STATUS, value);
+    if (kind == 2 || value[0] !== 1'b1) begin
+      if (value !== 16'h0000) fail($sformatf("STATUS reads %h after a %s", value, label));
+      ring_wait(50);
+      if (inputs_taken() != taken) fail($sformatf("input beats were taken with no frame running after a %s", label));
+      note($sformatf("%s: idle", label));
+    end else begin
+      wait_flow_beat(0, flow_row_start(0, 2, 0, 0), 100000);
+      note($sformatf("%s: the frame ran and level 3 matched", label));
+    end
+    both_reset_pulse();
+    streams_restart();
+  endtask
+
+  task automatic run_resets();
+    load_case(0, "small");
+    if (error_count > 0) return;
+    gap_percent = '{0, 0, 0};
+    ready_percent = 100;
+    streams_restart();
+
+    // Reset the core alone while idle
+    write_case_registers(0);
+    note("assert core_rst_n alone while idle");
+    core_reset_pulse();
+    read_registers();
+    ring_wait(STATUS_AGE + 6);
+    expect_status(16'h0000, "after the core reset");
+    expect_register(REG_FRAME_COUNT, 16'h0000, "FRAME_COUNT after the core reset");
+
+    // Reset the ring alone while idle
+    note("assert ring_rst_n alone while idle");
+    ring_reset_pulse();
+    read_registers();
+    ring_wait(STATUS_AGE + 6);
+    expect_status(16'h0000, "after the ring reset");
+
+    // Reset both together
+    write_case_registers(0);
+    note("assert both resets together while idle");
+    both_reset_pulse();
+    read_registers();
+    expect_idle("after both resets");
+
+    // Write START while the core is in reset, so that the core takes the pending start when it leaves
+    note("write START while core_rst_n is asserted");
+    write_case_registers(0);
+    streams_restart(0);
+    @(core_drive);
+    core_rst_n = 1'b0;
+    write_start();
+    @(core_drive);
+    core_rst_n = 1'b1;
+    wait_flow_beat(0, flow_row_start(0, 2, 0, 0), 100000);
+    note("the pending frame started after the core reset and level 3 matched");
+    both_reset_pulse();
+    streams_restart();
+
+    // Sweep a reset over the register transfer
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        sweep_point(kind, offset);
+        if (error_count > 0) return;
+      end
+    end
+
+    // Run a frame after all of it
+    note("run a frame after the resets");
+    streams_restart(0);
+    write_case_registers(0);
+    write_start();
+    wait_frames(1, 400000);
+    check_drained();
+    check_counters(0, 1);
+  endtask
+
+  // Watchdog
+  real watchdog_ns = 1000000.0;
+
+  initial begin : watchdog
+    while ($realtime < watchdog_ns) #1000.0;
+    fail($sformatf("watchdog: the test did not end within %0.0f ns", watchdog_ns));
+    finish_bench();
+  end
+
+  initial begin : main
+    int seed;
+    seed = 1;
+    model_reset();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    for (int source = 0; source < 5; source++) random_state[source] = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101) ^ (32'(source) << 24) ^ 32'h1;
+    note($sformatf("seed %0d, core_clk period %0.4f ns", seed, core_period));
+
+    // Hold the ring node to the two-cycle delay in the runs about the ring, and measure it elsewhere
+    if (test_name != "ring" && test_name != "ring_reset") ring_latency = 0;
+
+    // Assert both resets with an edge at the start and hold them for the minimum length
+    #0.01;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #10.0;
+    checks_armed = 1'b1;
+    #(RESET_NS - 10.0);
+    @(core_drive);
+    core_rst_n = 1'b1;
+    @(ring_drive);
+    ring_rst_n = 1'b1;
+    repeat (3) @(ring_drive);
+    note("both resets released");
+
+    case (test_name)
+      "workload": run_case("workload", 1'b1, 0, 100);
+      "stalls": run_stalls();
+      "edges": run_case("edges", 1'b0, 5, 90);
+      "clamp": run_case("clamp", 1'b0, 5, 90);
+      "boundary": run_case("boundary", 1'b0, 5, 90);
+      "offsets": run_case("offsets", 1'b0, 5, 90);
+      "ring": run_ring();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "resets": run_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    ring_wait(4);
+    finish_bench();
+  end
+
+endmodule
