@@ -28,13 +28,15 @@ module ofe_ring (
   localparam logic [5:0]  NODE = 6'h2C;
   localparam logic [15:0] IDENTIFIER = 16'h0FE1;
 
-  // Both transfers between the clocks are four-phase and are started by the side that receives
+  // Both transfers between the clocks are four-phase handshakes asked for by the side that receives
   // the data: the core asks for its register copy and the ring node asks for the status. The
-  // answering side loads its data on the same edge as it raises the acknowledge and holds it until
-  // the request falls, and the asking side takes the data on the first edge that it sees the
-  // synchronized acknowledge. Each side resets its own request or acknowledge to 0 and waits for
-  // the other side's to be 0 before it raises its own again, so either side may be reset alone at
-  // any time: the data never changes while the other side can still take it.
+  // answering side loads its data on the edge that raises the acknowledge and holds it until the
+  // request falls. The asking side takes the data on the first edge on which it sees the
+  // synchronized acknowledge, and raises a new request only after it has seen the acknowledge low.
+  // A reset clears the request or acknowledge of its own side only. The answering side then changes
+  // its data no earlier than the end of its reset, at least 40 ns later, while the asking side takes
+  // a stale acknowledge within three of its cycles (30 ns at most), so either side can be reset
+  // alone at any moment without a torn transfer.
 
   // Ring reset synchronizer
   logic ring_rst_released;
@@ -89,7 +91,8 @@ module ofe_ring (
   // known before anything of it is changed.
   logic [1:0] alive;
   logic       take;
-  logic [7:0] stage_data [4];
+  logic [7:0] stage_data [3];
+  logic [7:0] out_data;
   logic [3:0] stage_valid;
   logic [1:0] stage_position [3];
   logic [2:0] stage_answer;
@@ -97,7 +100,7 @@ module ofe_ring (
 
   assign take = ring_in_valid && alive[1];
   assign in_position = stage_valid[0] && stage_position[0] != 2'd3 ? stage_position[0] + 2'd1 : 2'd0;
-  assign ring_out_data = stage_data[3];
+  assign ring_out_data = out_data;
   assign ring_out_valid = stage_valid[3];
 
   // Ignore the input on the first two edges after the reset ends
@@ -143,17 +146,23 @@ module ofe_ring (
     stage_position[0] <= in_position;
     stage_position[1] <= stage_position[0];
     stage_position[2] <= stage_position[1];
-    if (hit) begin
-      stage_data[3] <= stage_data[2] | 8'h80;
-    end else if (stage_answer[2] && stage_position[2] == 2'd2) begin
-      stage_data[3] <= answer_value[7:0];
-    end else if (stage_answer[2]) begin
-      stage_data[3] <= answer_value[15:8];
-    end else begin
-      stage_data[3] <= stage_data[2];
-    end
     if (hit_read) begin
       answer_value <= read_value;
+    end
+  end
+
+  // Drive the output byte, reset so that the port never carries an unknown value
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      out_data <= 8'd0;
+    end else if (hit) begin
+      out_data <= stage_data[2] | 8'h80;
+    end else if (stage_answer[2] && stage_position[2] == 2'd2) begin
+      out_data <= answer_value[7:0];
+    end else if (stage_answer[2]) begin
+      out_data <= answer_value[15:8];
+    end else begin
+      out_data <= stage_data[2];
     end
   end
 
@@ -377,6 +386,6 @@ module ofe_ring (
     end
   end
 
-  start_when_idle: assert property (@(posedge core_clk) disable iff (core_rst) cfg_start |-> core_idle);
+  start_when_idle: assert property (@(posedge core_clk) disable iff (core_rst) !cfg_start || core_idle);
 
 endmodule

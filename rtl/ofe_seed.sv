@@ -26,8 +26,8 @@ module ofe_seed (
   // Check the strip fields
   // Rows are computed at the full strip width, so the width is only checked.
   strip_aligned: assert property (@(posedge clk) disable iff (rst)
-    strip_start |-> strip_x0[5:0] == 6'd0 && strip_width[0] == 1'b0 && strip_width <= 7'd64);
-  strip_idle: assert property (@(posedge clk) disable iff (rst) strip_start |-> !active);
+    !strip_start || (strip_x0[5:0] == 6'd0 && strip_width[0] == 1'b0 && strip_width <= 7'd64));
+  strip_idle: assert property (@(posedge clk) disable iff (rst) !strip_start || !active);
 
   // Strip state
   logic last_word_taken;
@@ -154,10 +154,9 @@ module ofe_seed (
     end
   end
 
-  // Stage 1: Xh, Yh with 20 fraction bits, W clamped to [0.5, 2)
-  // rnd(h1 * X, 8) is (h1 * X + 127 + nonnegative) >> 8, and h1 * X is negative exactly when h1 is
-  // negative and X is not zero.
-  logic               column_zero;
+  // Form Xh and Yh with 20 fraction bits, clamp W to [0.5, 2) (stage 1)
+  // rnd(h1 * X, 8) is (h1 * X + 127 + nonnegative) >> 8, and h1 * X is negative only if h1 is. For
+  // X = 0 either constant gives the same result.
   logic               round_up_x;
   logic               round_up_y;
   logic               valid_1;
@@ -165,9 +164,8 @@ module ofe_seed (
   logic signed [35:0] yh_1;
   logic [28:3]        wh_1;
 
-  assign column_zero = strip_index == 4'd0 && issue_x == 6'd0;
-  assign round_up_x = !step_x[31] || column_zero;
-  assign round_up_y = !step_y[31] || column_zero;
+  assign round_up_x = !step_x[31];
+  assign round_up_y = !step_y[31];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -191,7 +189,7 @@ module ofe_seed (
     end
   end
 
-  // Stage 2: mantissa of W in [1, 2) with 23 fraction bits
+  // Normalize W to a mantissa in [1, 2) with 23 fraction bits (stage 2)
   logic [23:0]        mantissa_bits;
   logic               mantissa_round;
   logic [24:0]        mantissa_rounded;
@@ -222,7 +220,7 @@ module ofe_seed (
     end
   end
 
-  // Stages 3 to 5: reciprocal, with Xh, Yh and e delayed beside it
+  // Take the reciprocal, with Xh, Yh and e delayed beside it (stages 3 to 5)
   logic [23:0]        q_5;
   logic [2:0]         valid_delay;
   logic [2:0]         exponent_delay;
@@ -256,7 +254,7 @@ module ofe_seed (
     end
   end
 
-  // Stage 6: partial products of Xh * q and Yh * q, one for each byte of q
+  // Multiply Xh and Yh by each byte of q (stage 6)
   logic               valid_6;
   logic               exponent_6;
   logic               negative_x_6;
@@ -284,7 +282,7 @@ module ofe_seed (
     end
   end
 
-  // Stage 7: rnd(Xh * q, 38 - e) and rnd(Yh * q, 38 - e)
+  // Round Xh q and Yh q by 38 - e bits (stage 7)
   // q is never zero, so the product has the sign of Xh.
   logic signed [60:0] rounding_x;
   logic signed [60:0] rounding_y;
@@ -318,7 +316,7 @@ module ofe_seed (
     end
   end
 
-  // Stage 8: subtract the pixel position and saturate, into the word being assembled
+  // Subtract the pixel position, saturate and assemble the word (stage 8)
   logic [5:0]         assembly_x;
   logic [11:0]        assembly_row;
   logic               assembly_full;

@@ -308,8 +308,8 @@ module ofe_tensor (
 
   assign busy = active;
 
-  strip_idle: assert property (@(posedge clk) disable iff (rst) strip_start |-> !active);
+  strip_idle: assert property (@(posedge clk) disable iff (rst) !strip_start || !active);
   rows_given: assert property (@(posedge clk) disable iff (rst)
-    strip_start |-> level_rows != 12'd0 && strip_width != 7'd0 && strip_width <= 7'd64);
+    !strip_start || (level_rows != 12'd0 && strip_width != 7'd0 && strip_width <= 7'd64));
 
 endmodule

@@ -37,7 +37,7 @@ module ofe_tensor_inverse (
 
   assign out_valid = valid[8];
 
-  // Stage 1: partial products of a d and b^2, the larger of a and d, and -b
+  // Form partial products of a d and b^2, the larger of a and d, and -b (stage 1)
   logic [27:0]        ad_high;
   logic [28:0]        ad_low;
   logic signed [29:0] bb_high;
@@ -60,7 +60,7 @@ module ofe_tensor_inverse (
     end
   end
 
-  // Stage 2: determinant and the bit length L of max(a, d)
+  // Add up the determinant and find the bit length L of max(a, d) (stage 2)
   logic signed [39:0] determinant;
   logic               positive_2;
   logic [37:0]        det_2;
@@ -82,7 +82,7 @@ module ofe_tensor_inverse (
     end
   end
 
-  // Stage 3: k = floor(log2 det), and a, d, -b scaled by 2^(19 - L)
+  // Find k = floor(log2 det) and scale a, d and -b by 2^(19 - L) (stage 3)
   // Scaling here turns the final rnd(x q, L + 6) into a fixed rnd(x' q, 25).
   logic [5:0]         k_3;
   logic [37:0]        det_3;
@@ -107,7 +107,7 @@ module ofe_tensor_inverse (
     end
   end
 
-  // Stage 4: mantissa of det in [1, 2) with 23 fraction bits, and E = k + 17 - L
+  // Normalize det to a mantissa in [1, 2) with 23 fraction bits, and form E = k + 17 - L (stage 4)
   /* verilator lint_off UNUSEDSIGNAL */
   logic [37:0]        normalized;
   logic [25:0]        mantissa_rounded;
@@ -133,7 +133,7 @@ module ofe_tensor_inverse (
     end
   end
 
-  // Stages 5 to 7: reciprocal, with the operands delayed beside it
+  // Take the reciprocal, with the operands delayed beside it (stages 5 to 7)
   logic [23:0]        q_7;
   logic [9:0]         exponent_delay [3];
   logic [2:0]         positive_delay;
@@ -164,7 +164,7 @@ module ofe_tensor_inverse (
     end
   end
 
-  // Stage 8: partial products with the high and low halves of q
+  // Multiply by the high and low halves of q (stage 8)
   logic [30:0]        dq_high;
   logic [30:0]        dq_low;
   logic [30:0]        aq_high;
@@ -189,7 +189,7 @@ module ofe_tensor_inverse (
     end
   end
 
-  // Stage 9: rnd(x' q, 25), saturated to 18 bits
+  // Round x' q by 25 bits and saturate to 18 bits (stage 9)
   // A determinant of zero or below leaves the whole inverse tensor zero.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [42:0]        total_00;

@@ -123,7 +123,7 @@ module ofe_tensor_sum (
     end
   end
 
-  // Stage 1: pixels of the added and subtracted rows, zero outside the strip
+  // Select the pixels of the added and subtracted rows, zero outside the strip (stage 1)
   logic              valid_1;
   logic              column_1;
   logic              first_1;
@@ -153,7 +153,7 @@ module ofe_tensor_sum (
     end
   end
 
-  // Stage 2: products rounded to 6 fraction bits fewer
+  // Form the products, rounded by 6 bits (stage 2)
   logic               valid_2;
   logic               column_2;
   logic               first_2;
@@ -199,7 +199,7 @@ module ofe_tensor_sum (
     end
   end
 
-  // Stage 3: column sums, rotated one column per item, and the window
+  // Update the column sum, rotate the columns by one and shift the window (stage 3)
   typedef struct packed {
     logic [16:0]        xx;
     logic signed [17:0] xy;
@@ -249,7 +249,7 @@ module ofe_tensor_sum (
     end
   end
 
-  // Stage 4: window sums with the regularizer
+  // Sum the window and add the regularizer (stage 4)
   logic [19:0]        total_xx;
   logic signed [19:0] total_xy;
   logic [19:0]        total_yy;

@@ -35,9 +35,16 @@ def random_s32(generator):
     return generator.randrange(-(1 << 31), 1 << 31)
 
 
-def homography_row(generator, kind, y):
+def homography_row(generator, kind, y, x0):
     if kind == "random":
         return tuple(random_s32(generator) for _ in range(6))
+    if kind == "ties":
+        # W = 1 and h1 an odd multiple of -128, so that rnd(h1 * X, 8) meets ties and one column
+        # of the row lands exactly halfway in the final rounding
+        column = x0 + (2 * y + 1) % 64
+        hx0 = (1 << 14) - 1 + (column + 1) // 2
+        hy0 = (1 << 14) - 1 + (3 * column + 1) // 2
+        return hx0, -128, hy0, -384, 1 << 28, 0
     # near identity, with small rotation, zoom and perspective
     jitter = lambda scale: generator.randrange(-scale, scale + 1)  # noqa: E731
     hx0 = jitter(40 << 20)
@@ -61,12 +68,15 @@ def seed_vectors(generator):
         (192, 64, 5, "wide"),
         (384, 64, 3, "random"),
         (128, 2, 3, "wide"),
+        (0, 64, 12, "ties"),
+        (320, 64, 8, "ties"),
+        (256, 64, 24, "random"),
     ]
     lines = [f"{len(cases)}"]
     for x0, width, rows, kind in cases:
         lines.append(f"{x0:x} {width:x} {rows:x}")
         for y in range(rows):
-            coefficients = homography_row(generator, kind, y)
+            coefficients = homography_row(generator, kind, y, x0)
             lines.append(hex_line(model.homography_beats([coefficients]), 16))
             flows = []
             for x in range(64):
@@ -127,6 +137,35 @@ def tensor_vectors(generator):
     return lines
 
 
+# Tensor inverse alone: random sums, and sums near the edges of its arithmetic
+
+def inverse_vectors(generator):
+    sums = [(0, 0, 0), (1, 0, 1), (1, 1, 1), (0, 5, 0), ((1 << 19) - 1, 0, (1 << 19) - 1),
+            ((1 << 19) - 1, -((1 << 19) - 1), (1 << 19) - 1), (474335, 408800, 474335)]
+    for _ in range(4000):
+        length = generator.randint(1, 19)
+        top = (1 << length) - 1
+        a = generator.randint(0, top)
+        d = generator.randint(0, top)
+        bound = int((a * d) ** 0.5)
+        b = generator.randint(-bound - 2, bound + 2)
+        sums.append((a, b, d))
+    # nearly singular sums, where det lies just above a power of two and the results saturate
+    while len(sums) < 8000:
+        length = generator.randint(1, 19)
+        top = (1 << length) - 1
+        a = generator.randint(max(0, top - 3), top) if generator.random() < 0.5 else generator.randint(0, top)
+        d = generator.randint(max(0, top - 3), top) if generator.random() < 0.7 else generator.randint(0, top)
+        exponent = generator.randint(0, max(0, (a * d).bit_length() - 1))
+        product = a * d - (1 << exponent) - generator.randint(-2, 2)
+        if product < 0:
+            continue
+        b = int(product ** 0.5) + generator.randint(0, 1)
+        sums.append((a, b if generator.random() < 0.5 else -b, d))
+    return [f"{a:05x} {b & 0xFFFFF:05x} {d:05x} {model.tensor_word(model.tensor_inverse(a, b, d, 0)):016x}"
+            for a, b, d in sums]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write unit test vectors from the reference model")
     parser.add_argument("directory", type=Path)
@@ -135,7 +174,7 @@ def main():
     arguments.directory.mkdir(parents=True, exist_ok=True)
 
     for name, function in (("recip", recip_vectors), ("seed", seed_vectors),
-                           ("tensor", tensor_vectors)):
+                           ("tensor", tensor_vectors), ("tensor_inverse", inverse_vectors)):
         generator = random.Random(f"{arguments.seed}-{name}")
         lines = function(generator)
         path = arguments.directory / f"{name}.hex"

@@ -18,8 +18,8 @@ UNITS = {
     "recip": ["rtl/ofe_recip.sv"],
     "seed": ["rtl/ofe_recip.sv", "rtl/ofe_seed.sv"],
     "tensor": ["rtl/ofe_recip.sv", "rtl/ofe_tensor_gradient.sv", "rtl/ofe_tensor_stream.sv",
-               "rtl/ofe_tensor_sum.sv",
-               "rtl/ofe_tensor_inverse.sv", "rtl/ofe_tensor.sv"],
+               "rtl/ofe_tensor_sum.sv", "rtl/ofe_tensor_inverse.sv", "rtl/ofe_tensor.sv"],
+    "tensor_inverse": ["rtl/ofe_recip.sv", "rtl/ofe_tensor_inverse.sv"],
     "ring": ["rtl/ofe_sync.sv", "rtl/ofe_ring.sv"],
 }
 
@@ -62,7 +62,8 @@ def lint(unit, sources, build):
         tops = [Path(source).stem for source in sources]
     status = 0
     for top in tops:
-        status |= run(["verilator", "--lint-only", "-Wall", "--timescale", "1ns/1ps", "--top-module", top, *files], log)
+        status |= run(["verilator", "--lint-only", "-Wall", "--timescale", "1ns/1ps",
+                       "--top-module", top, *files], log)
     return status
 
 
@@ -75,9 +76,10 @@ def build_bench(unit, sources, build, jobs):
     log = directory / "build.log"
     log.write_text("")
     bench = HERE / f"tb_ofe_{unit}.sv"
-    command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-j", str(jobs), "--top-module", f"tb_ofe_{unit}", "-Mdir", str(directory / "obj"),
-               "-o", f"tb_ofe_{unit}", "-CFLAGS", "-O1"]
+    command = ["verilator", "--binary", "--timing", "--assert", "--timescale", "1ns/1ps", "-Wno-fatal",
+               "-Wno-lint", "-Wno-style", "-j", str(jobs), "--top-module", f"tb_ofe_{unit}",
+               "-Mdir", str(directory / "obj"),
+               "-o", f"tb_ofe_{unit}", "-CFLAGS", "-O1", "--x-initial", "unique", "--x-assign", "unique"]
     files = [str(ROOT / source) for source in sources]
     if unit == "wrappers":
         files += [str(ROOT / model) for model in MODELS] + cell_files(build)

@@ -179,6 +179,8 @@ module tb_ofe_ring;
 
   // Core model: a frame runs for a while after cfg_start
   logic [115:0] expected_copy;
+  logic [115:0] other_copy;
+  bit           other_allowed = 1'b0;
   int loads = 0;
   int starts = 0;
   int frame_cycles = 6000;
@@ -193,7 +195,8 @@ module tb_ofe_ring;
     end else begin
       if (cfg_load) begin
         loads++;
-        if ({cfg_width, cfg_height, cfg_lambda, cfg_reach, cfg_origin} !== expected_copy) begin
+        if ({cfg_width, cfg_height, cfg_lambda, cfg_reach, cfg_origin} !== expected_copy
+            && !(other_allowed && {cfg_width, cfg_height, cfg_lambda, cfg_reach, cfg_origin} === other_copy)) begin
           fail($sformatf("copy %h, expected %h", {cfg_width, cfg_height, cfg_lambda, cfg_reach, cfg_origin},
                          expected_copy));
         end
@@ -258,6 +261,7 @@ module tb_ofe_ring;
   endtask
 
   logic [15:0] value;
+  logic [15:0] model_saved [32];
   logic [7:0]  bytes [4];
   int start_loads;
   int first_edge;
@@ -482,6 +486,16 @@ module tb_ofe_ring;
           expect_start = 1'b0;
         end
         default: begin
+          // the copy after the core reset may come before or after the ring reset
+          other_allowed = 1'b1;
+          for (int address = 0; address < 32; address++) begin
+            model_saved[address] = model[address];
+          end
+          model_reset();
+          other_copy = model_copy();
+          for (int address = 0; address < 32; address++) begin
+            model[address] = model_saved[address];
+          end
           fork
             ring_reset($urandom_range(3));
             begin
@@ -494,6 +508,8 @@ module tb_ofe_ring;
         end
       endcase
       wait (core_idle);
+      idle(40);
+      other_allowed = 1'b0;
       idle(40);
       settle_status(1'b0);
       for (int address = 0; address < 20; address++) begin

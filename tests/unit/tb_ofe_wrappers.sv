@@ -158,6 +158,15 @@ module tb_ofe_wrappers;
     // Fill both memories, then random traffic
     $display("tb_ofe_wrappers: SRAM wrappers, fill and random traffic");
     repeat (256) memory_cycle(1'b1);
+
+    // A last read, so that the held output is a written word
+    band_ce = 1'b1;
+    band_we = 1'b0;
+    wide_ce = 1'b1;
+    wide_we = 1'b0;
+    band_last = band_memory[band_addr];
+    wide_last = wide_memory[wide_addr];
+    @(negedge clk);
     band_expected.delete();
     wide_expected.delete();
     repeat (4000) memory_cycle(1'b0);
