@@ -184,7 +184,10 @@ The registers live in the ``ring_clk`` domain. The core works from its own copy 
   soon as the running one ends. ``START`` written while a start is already pending is ignored.
 - After ``core_rst_n`` alone, the core requests a copy, and the ring node answers with a snapshot
   taken when the request arrives. A core reset cancels a pending start, so no frame starts until
-  ``START`` is written again.
+  ``START`` is written again. The cancel takes effect when the core's request reaches the ring node,
+  at most 8 ``ring_clk`` cycles after ``core_rst_n`` rises, so a ``START`` written while
+  ``core_rst_n`` is low is cancelled too. Write ``START`` at least 8 ``ring_clk`` cycles after the
+  core reset ends.
 - Start pending reads 1 from the ``START`` write until a status transfer shows that the core has
   taken that frame, so a poll that sees busy 0 and start pending 0 knows that the frame has completed.
 
