@@ -1,0 +1,11 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are in ps at the slow corner in ``func``; hold at
+the fast corner. A dash means the stage did not produce the figure.
+
+===  =========  ==========  ======  ========  =====  ========  =====  =========  ===========================
+Run  Commit     Stage       WNS     TNS (ns)  Hold   Overflow  DRC    Cells      Record
+===  =========  ==========  ======  ========  =====  ========  =====  =========  ===========================
+001  5c77071    synthesis   -426    -         -      -         -      183,205    first synthesis, size
+===  =========  ==========  ======  ========  =====  ========  =====  =========  ===========================
