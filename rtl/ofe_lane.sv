@@ -209,7 +209,6 @@ module ofe_lane #(
     end else begin
       update_ok[2] <= drain_ok;
     end
-    row_mask[2] <= row_in_frame[4:1];
     fraction_x <= sample_u[4:0];
     fraction_y <= sample_v[4:0];
   end
@@ -227,6 +226,7 @@ module ofe_lane #(
     product_ok[8:4] <= product_ok[7:3];
     strip_column[9:3] <= strip_column[8:2];
     update_ok[14:3] <= update_ok[13:2];
+    row_mask[2] <= row_in_frame[4:1];
     for (int stage = 3; stage <= 9; stage++) begin
       row_mask[stage] <= row_mask[stage - 1];
     end
@@ -334,13 +334,11 @@ module ofe_lane #(
   end
 
   // Vertical 5-sum, zero outside the strip and the frame
-  logic        [23:0] row_product [0:4];
+  logic        [23:0] row_product [1:4];
   logic signed [14:0] vertical_x_sum;
   logic signed [14:0] vertical_y_sum;
   logic signed [14:0] vertical_x;
   logic signed [14:0] vertical_y;
-
-  assign row_product[0] = product;
 
   always_comb begin
     for (int row = 1; row <= 4; row++) begin
@@ -350,9 +348,9 @@ module ofe_lane #(
         row_product[row] = '0;
       end
     end
-    vertical_x_sum = '0;
-    vertical_y_sum = '0;
-    for (int row = 0; row <= 4; row++) begin
+    vertical_x_sum = 15'($signed(product[11:0]));
+    vertical_y_sum = 15'($signed(product[23:12]));
+    for (int row = 1; row <= 4; row++) begin
       vertical_x_sum = vertical_x_sum + 15'($signed(row_product[row][11:0]));
       vertical_y_sum = vertical_y_sum + 15'($signed(row_product[row][23:12]));
     end

@@ -19,13 +19,15 @@ module ofe_tb;
   localparam int RING_SOURCE = 4;
 
   localparam logic [5:0] NODE_ADDRESS = 6'h2C;
-  // A ring byte on ring_in in one cycle must be on ring_out two cycles later
-  localparam int RING_LATENCY = 2;
-  localparam int RING_LATENCY_MOST = 8;
+  localparam int RING_LATENCY = 4;
+  localparam real RING_PERIOD = 10.0;
+  localparam real RING_DRIVE_TO_EDGE = 7.5;
   localparam int HISTORY = 64;
   localparam real RESET_NS = 40.0;
   localparam int ERROR_LIMIT = 10;
   localparam int STATUS_AGE = 24;
+  localparam int STATUS_SETTLE = STATUS_AGE + 2;
+  localparam int START_CANCEL_CYCLES = 8;
 
   localparam logic [7:0] REG_CTRL = 8'h00;
   localparam logic [7:0] REG_STATUS = 8'h01;
@@ -115,12 +117,19 @@ module ofe_tb;
   // Drive and sample points away from the edges
   event core_drive, core_sample, ring_drive, ring_sample, ring_tick;
   longint core_cycle = 0;
+  longint ring_index = 0;
+  int core_edges_since_fall = 0;
   int core_edges_since_release = 0;
 
   always @(posedge core_clk) begin
     core_cycle = core_cycle + 1;
-    if (!core_rst_n) core_edges_since_release = 0;
-    else if (core_edges_since_release < 1000) core_edges_since_release++;
+    if (!core_rst_n) begin
+      core_edges_since_release = 0;
+      if (core_edges_since_fall < 1000) core_edges_since_fall++;
+    end else begin
+      core_edges_since_fall = 0;
+      if (core_edges_since_release < 1000) core_edges_since_release++;
+    end
     #(core_period / 4.0) -> core_drive;
     #(core_period / 2.0) -> core_sample;
   end
@@ -345,6 +354,14 @@ module ofe_tb;
   logic flow_last_valid = 1'b0;
   logic flow_last_ready = 1'b0;
   logic [63:0] flow_last_data = '0;
+  bit streams_in_reset = 1'b0;
+
+  // Status that the registers must show, in the order REACH_COUNT, OFFSET_COUNT, SAT_COUNT, FRAME_COUNT
+  int frames_owed = 0;
+  int frames_since_reset = 0;
+  logic [15:0] count_now [4] = '{16'h0, 16'h0, 16'h0, 16'h0};
+  logic [15:0] count_before [4] = '{16'h0, 16'h0, 16'h0, 16'h0};
+  longint count_changed_index = 0;
 
   // Restart every stream on a new list of frames, given by slot
   function automatic void streams_restart(input int first = -1, input int second = -1, input int third = -1);
@@ -360,6 +377,7 @@ module ofe_tb;
     flow_frame = 0;
     flow_beat = 0;
     frames_done = 0;
+    frames_owed = 0;
     flow_last_valid = 1'b0;
   endfunction
 
@@ -379,12 +397,40 @@ module ofe_tb;
     end
   endfunction
 
+  // Drop the frame in flight on every stream, as the stream switch does at a core reset, so that
+  // each stream goes on with the first beat of the next frame in the list
+  function automatic void streams_abandon();
+    int next;
+    next = flow_frame + int'(flow_beat > 0);
+    for (int stream = 0; stream < 3; stream++) begin
+      settle_feed(stream);
+      if (feed_frame[stream] + int'(feed_beat[stream] > 0) > next) next = feed_frame[stream] + int'(feed_beat[stream] > 0);
+    end
+    if (next > flow_frame) note($sformatf("core reset: frame %0d abandoned, the streams go on with frame %0d", next, next + 1));
+    for (int stream = 0; stream < 3; stream++) begin
+      feed_frame[stream] = next;
+      feed_beat[stream] = 0;
+      feed_offered[stream] = 1'b0;
+    end
+    flow_frame = next;
+    flow_beat = 0;
+    flow_last_valid = 1'b0;
+
+    // Cancel every start and clear the status
+    frames_owed = frames_done;
+    frames_since_reset = 0;
+    count_before = count_now;
+    count_now = '{16'h0, 16'h0, 16'h0, 16'h0};
+  endfunction
+
   function automatic logic [127:0] idle_data(input int stream);
     return {draw(stream), draw(stream), draw(stream), draw(stream)};
   endfunction
 
   function automatic void drive_inputs();
     logic [31:0] noise;
+    if (!core_rst_n && !streams_in_reset) streams_abandon();
+    streams_in_reset = !core_rst_n;
     for (int stream = 0; stream < 3; stream++) begin
       settle_feed(stream);
       if (!core_rst_n) begin
@@ -446,6 +492,11 @@ module ofe_tb;
     flow_taken++;
     if (flow_beat == flow_count(slot)) begin
       frames_done++;
+      frames_since_reset++;
+      count_before = count_now;
+      for (int counter = 0; counter < 3; counter++) count_now[counter] = 16'(info(slot, 12 + counter));
+      count_now[3] = 16'(frames_since_reset);
+      count_changed_index = ring_index;
       frame_end_cycle = core_cycle + 1;
       note($sformatf("frame %0d (case %s) complete, %0d flow-out beats compared", flow_frame + 1, slot_name[slot], flow_beat));
       flow_frame++;
@@ -453,8 +504,9 @@ module ofe_tb;
     end
   endfunction
 
+  // Drop flow_out_ready while the stream switch's channel is in reset
   function automatic void drive_ready();
-    flow_out_ready = !ready_hold && chance(READY_SOURCE, ready_percent);
+    flow_out_ready = !ready_hold && chance(READY_SOURCE, ready_percent) && core_rst_n;
   endfunction
 
   function automatic void sample_flow();
@@ -466,15 +518,16 @@ module ofe_tb;
     if (live && flow_last_valid && !flow_last_ready && (flow_out_valid !== 1'b1 || flow_out_data !== flow_last_data)) begin
       fail("flow-out dropped or changed a beat before it was taken");
     end
-    if (core_rst_n && flow_out_valid === 1'b1 && flow_out_ready) take_flow_beat();
+    if (flow_out_valid === 1'b1 && flow_out_ready) take_flow_beat();
     flow_last_valid = core_rst_n && flow_out_valid === 1'b1;
     flow_last_ready = flow_out_ready;
     flow_last_data = flow_out_data;
   endfunction
 
-  // Keep every ready and flow_out_valid low until the first edge after the synchronized reset ends
+  // Keep every ready and flow_out_valid low from the third edge after core_rst_n falls until the
+  // first edge after the synchronized reset ends
   function automatic void check_core_quiet();
-    if (checks_armed && (!core_rst_n || core_edges_since_release <= 2)) begin
+    if (checks_armed && ((!core_rst_n && core_edges_since_fall >= 3) || (core_rst_n && core_edges_since_release <= 2))) begin
       if ({pix_in_ready, cflow_in_ready, homog_in_ready, flow_out_valid} !== 4'b0000) begin
         fail($sformatf("ready %b%b%b or flow_out_valid %b is not low during the core reset",
                        pix_in_ready, cflow_in_ready, homog_in_ready, flow_out_valid));
@@ -522,7 +575,6 @@ module ofe_tb;
   endfunction
 
   // Ring history, one entry per ring_clk cycle
-  longint ring_index = 0;
   logic history_in_valid [HISTORY];
   logic [7:0] history_in_data [HISTORY];
   logic history_out_valid [HISTORY];
@@ -534,10 +586,12 @@ module ofe_tb;
   bit history_low_byte [HISTORY];
   bit history_high_byte [HISTORY];
   logic [7:0] history_address [HISTORY];
+  bit history_idle_rule [HISTORY];
+  logic [15:0] history_allowed [HISTORY][3];
+  int history_allowed_count [HISTORY];
 
-  int ring_latency = RING_LATENCY;
   longint ring_checked = 0;
-  longint ring_first_byte = 0;
+  longint ring_reset_index = -1000;
   int parse_length = 0;
   logic [7:0] parse_bytes [4];
   longint parse_index [4];
@@ -552,12 +606,49 @@ module ofe_tb;
     return int'(index % longint'(HISTORY));
   endfunction
 
+  // Tell whether ring_rst_n was low at any sample from first to last
+  function automatic bit reset_within(input longint first, input longint last);
+    bit found;
+    found = 1'b0;
+    for (longint k = first; k <= last; k++) found |= k < 1 || history_reset[place(k)];
+    return found;
+  endfunction
+
+  // A byte is taken unless its edge lies from the third edge after ring_rst_n falls to the second
+  // edge after the synchronized reset ends
+  function automatic bit ring_taken(input longint entry);
+    return !reset_within(entry - 4, entry - 2);
+  endfunction
+
+  // A byte leaves unless ring_out_valid must be low when it would leave: reset from the third edge
+  // after the fall, and every byte taken before it is flushed
+  function automatic bit ring_passed(input longint entry);
+    return !reset_within(entry - 4, entry + 1);
+  endfunction
+
+  // List the values that a status register may read on this cycle
+  function automatic void allow_status(input int slot_index, input int counter);
+    int count;
+    history_allowed[slot_index][0] = count_now[counter];
+    count = 1;
+    if (ring_index - count_changed_index <= longint'(STATUS_SETTLE)) begin
+      history_allowed[slot_index][count] = count_before[counter];
+      count++;
+    end
+    if (ring_index - ring_reset_index <= longint'(STATUS_SETTLE)) begin
+      history_allowed[slot_index][count] = 16'h0000;
+      count++;
+    end
+    history_allowed_count[slot_index] = count;
+  endfunction
+
   // Record what the node must do with a packet that has ended
   function automatic void resolve_packet(input int length);
     logic [7:0] first;
     logic [7:0] address;
     logic [15:0] data;
     bit executed;
+    int last;
     first = parse_bytes[0];
     executed = length == 4 && !first[7] && first[5:0] == NODE_ADDRESS;
     for (int k = 0; k < length; k++) begin
@@ -567,10 +658,6 @@ module ofe_tb;
       history_low_byte[place(parse_index[k])] = 1'b0;
       history_high_byte[place(parse_index[k])] = 1'b0;
     end
-
-    // Allow the response bit on a packet cut after a byte that arrives after its first byte leaves,
-    // because the cut cannot be seen in time
-    if (length < 4 && length >= ring_latency) history_mask[place(parse_index[0])] = 8'h7F;
     if (!executed) return;
 
     packets_executed++;
@@ -578,22 +665,30 @@ module ofe_tb;
     address = parse_bytes[1];
     data = {parse_bytes[3], parse_bytes[2]};
     if (first[6]) begin
+      last = place(parse_index[3]);
       history_low_byte[place(parse_index[2])] = 1'b1;
-      history_high_byte[place(parse_index[3])] = 1'b1;
-      history_address[place(parse_index[3])] = address;
+      history_high_byte[last] = 1'b1;
+      history_address[last] = address;
+      history_idle_rule[last] = 1'b0;
+      history_allowed_count[last] = 0;
       if (address == REG_STATUS) begin
         history_expect[place(parse_index[2])] = 8'h00;
         history_mask[place(parse_index[2])] = 8'hFC;
-        history_expect[place(parse_index[3])] = 8'h00;
+        history_expect[last] = 8'h00;
+
+        // Busy 0 with start pending 0 means that every frame started has completed, except
+        // while the status registers read 0 after a ring reset
+        history_idle_rule[last] = frames_done < frames_owed && ring_index - ring_reset_index > longint'(STATUS_SETTLE);
       end else if (is_status(address) || (address == REG_CONFIG && config_lanes == 0)) begin
         history_mask[place(parse_index[2])] = 8'h00;
-        history_mask[place(parse_index[3])] = 8'h00;
+        history_mask[last] = 8'h00;
+        if (address != REG_CONFIG) allow_status(last, int'(address - REG_REACH_COUNT));
       end else if (address == REG_CONFIG) begin
         history_expect[place(parse_index[2])] = 8'(config_lanes);
-        history_expect[place(parse_index[3])] = 8'h00;
+        history_expect[last] = 8'h00;
       end else begin
         history_expect[place(parse_index[2])] = model[address][7:0];
-        history_expect[place(parse_index[3])] = model[address][15:8];
+        history_expect[last] = model[address][15:8];
       end
     end else begin
       model[address] = (model[address] & ~writable_mask(address)) | (data & writable_mask(address));
@@ -601,8 +696,10 @@ module ofe_tb;
     end
   endfunction
 
+  // Parse the byte of the current cycle; a byte that is not taken ends the packet in progress
   function automatic void parse_ring_input();
-    if (!ring_rst_n) begin
+    if (!ring_taken(ring_index)) begin
+      if (parse_length > 0) resolve_packet(parse_length);
       parse_length = 0;
       model_reset();
     end else if (ring_in_valid) begin
@@ -622,19 +719,19 @@ module ofe_tb;
   // Compare the byte that left for one that entered
   function automatic void check_ring_output(input longint entry);
     longint leave;
-    bit near_reset;
     logic [7:0] got;
-    leave = entry + longint'(ring_latency);
+    logic [15:0] value;
+    bit allowed;
+    string choices;
+    leave = entry + longint'(RING_LATENCY);
     if (entry < 8 || !checks_armed) return;
-    near_reset = 1'b0;
-    for (longint k = entry; k <= leave; k++) near_reset |= history_reset[place(k)];
-    if (near_reset) begin
+    if (!ring_passed(entry)) begin
       if (history_out_valid[place(leave)] !== 1'b0) fail("ring_out_valid is not low during the ring reset");
       return;
     end
     if (history_out_valid[place(leave)] !== history_in_valid[place(entry)]) begin
       fail($sformatf("ring_out_valid is %b %0d cycles after ring_in_valid %b", history_out_valid[place(leave)],
-                     ring_latency, history_in_valid[place(entry)]));
+                     RING_LATENCY, history_in_valid[place(entry)]));
       return;
     end
     if (history_in_valid[place(entry)] !== 1'b1 || !history_packet[place(entry)]) return;
@@ -644,27 +741,27 @@ module ofe_tb;
                      history_expect[place(entry)], history_mask[place(entry)]));
     end
     if (history_low_byte[place(entry)]) read_low = got;
-    if (history_high_byte[place(entry)]) begin
-      ring_read_value = {got, read_low};
-      ring_reads_done++;
-      if (history_address[place(entry)] == REG_CONFIG && config_lanes == 0) begin
-        if (ring_read_value != 16'd4 && ring_read_value != 16'd2) fail($sformatf("CONFIG reads %h, not 2 or 4 lanes", ring_read_value));
-        else config_lanes = int'(ring_read_value);
-      end
-    end
-  endfunction
+    if (!history_high_byte[place(entry)]) return;
 
-  // Take the delay of the first byte that comes out, where the run does not hold the node to two cycles
-  function automatic void measure_ring_latency();
-    if (ring_latency != 0 || !checks_armed || !ring_rst_n) return;
-    if (ring_first_byte == 0 && ring_in_valid) ring_first_byte = ring_index;
-    if (ring_first_byte != 0 && ring_out_valid === 1'b1) begin
-      ring_latency = int'(ring_index - ring_first_byte);
-      note($sformatf("the ring node passes bytes on %0d cycles after they enter (the interface page gives %0d)",
-                     ring_latency, RING_LATENCY));
-    end else if (ring_first_byte != 0 && ring_index - ring_first_byte > RING_LATENCY_MOST) begin
-      fail("no byte came out of the ring node");
-      finish_bench();
+    // Check the value of a completed read
+    value = {got, read_low};
+    ring_read_value = value;
+    ring_reads_done++;
+    if (history_address[place(entry)] == REG_CONFIG && config_lanes == 0) begin
+      if (value != 16'd4 && value != 16'd2) fail($sformatf("CONFIG reads %h, not 2 or 4 lanes", value));
+      else config_lanes = int'(value);
+    end
+    if (history_idle_rule[place(entry)] && value[1:0] == 2'b00) begin
+      fail($sformatf("STATUS reads busy 0 and start pending 0 with %0d of %0d frames complete", frames_done, frames_owed));
+    end
+    if (history_allowed_count[place(entry)] > 0) begin
+      allowed = 1'b0;
+      choices = "";
+      for (int k = 0; k < history_allowed_count[place(entry)]; k++) begin
+        allowed |= value == history_allowed[place(entry)][k];
+        choices = {choices, $sformatf(" %h", history_allowed[place(entry)][k])};
+      end
+      if (!allowed) fail($sformatf("register %h reads %h, expected one of%s", history_address[place(entry)], value, choices));
     end
   endfunction
 
@@ -681,6 +778,8 @@ module ofe_tb;
       history_low_byte[k] = 1'b0;
       history_high_byte[k] = 1'b0;
       history_address[k] = '0;
+      history_idle_rule[k] = 1'b0;
+      history_allowed_count[k] = 0;
     end
     forever begin
       @(ring_sample);
@@ -693,9 +792,14 @@ module ofe_tb;
       history_packet[place(ring_index)] = 1'b0;
       history_low_byte[place(ring_index)] = 1'b0;
       history_high_byte[place(ring_index)] = 1'b0;
+      history_idle_rule[place(ring_index)] = 1'b0;
+      history_allowed_count[place(ring_index)] = 0;
+      if (!ring_rst_n) ring_reset_index = ring_index;
+
+      // Accept the counts from before a core reset until a status transfer after it
+      if (!core_rst_n) count_changed_index = ring_index;
       parse_ring_input();
-      measure_ring_latency();
-      while (ring_latency > 0 && ring_checked + longint'(ring_latency) + 1 <= ring_index) begin
+      while (ring_checked + longint'(RING_LATENCY) + 1 <= ring_index) begin
         ring_checked++;
         check_ring_output(ring_checked);
       end
@@ -751,7 +855,7 @@ module ofe_tb;
     ring_in_valid = 1'b0;
     ring_in_data = noise[7:0];
     if (wait_reply) begin
-      while (ring_latency == 0 || ring_index < last + longint'(ring_latency) + 1) @(ring_tick);
+      while (ring_index < last + longint'(RING_LATENCY) + 1) @(ring_tick);
     end
   endtask
 
@@ -803,8 +907,10 @@ module ofe_tb;
     ring_flush();
   endtask
 
-  task automatic write_start();
-    note("write START");
+  // Write START, and count the frame it must bring unless it is to be ignored or cancelled
+  task automatic write_start(input bit runs = 1'b1);
+    note(runs ? "write START" : "write START, which must not run");
+    if (runs) frames_owed++;
     ring_write(REG_CTRL, 16'h0001);
   endtask
 
@@ -1012,9 +1118,8 @@ module ofe_tb;
   task automatic run_ring();
     logic [15:0] value;
     logic [5:0] foreign [6];
-    logic [7:0] counters [3];
+    logic [7:0] counters [4];
     logic [7:0] unused [14];
-    int most;
     load_case(0, "small");
     load_case(1, "small2");
     if (error_count > 0) return;
@@ -1025,6 +1130,7 @@ module ofe_tb;
 
     // Write START and the registers of small2 on the following ring cycles
     note("write START, then the registers of case small2 on the next ring cycles");
+    frames_owed++;
     queue_write(REG_CTRL, 16'h0001);
     queue_write(REG_LAMBDA, 16'(info(1, 6)));
     queue_write(REG_REACH, 16'(info(1, 7)));
@@ -1042,7 +1148,7 @@ module ofe_tb;
     expect_status(16'h0003, "with a frame running and a start pending");
     ring_write(REG_LAMBDA, 16'd64);
     ring_write(REG_REACH, 16'hFFF5);
-    write_start();
+    write_start(1'b0);
     ring_wait(STATUS_AGE + 6);
     expect_status(16'h0003, "after a START that must be ignored");
 
@@ -1078,22 +1184,15 @@ module ofe_tb;
     read_registers();
     ring_write(REG_BAND_ORIGIN_3, 16'(info(1, 8)));
 
-    // Write read-only and unused addresses
+    // Write read-only and unused addresses; the monitor compares the status reads with the last frame
     note("write read-only and unused addresses");
     ring_write(REG_CTRL, 16'hFFFE);
     ring_write(REG_STATUS, 16'hFFFF);
     ring_read(REG_STATUS, value);
-    ring_write(REG_FRAME_COUNT, 16'hFFFF);
-    ring_read(REG_FRAME_COUNT, value);
-    if (int'(value) > frames_done) fail($sformatf("FRAME_COUNT reads %h after a write, with %0d frames done", value, frames_done));
-
-    // Keep each counter within the larger count of the two frames
-    counters = '{REG_REACH_COUNT, REG_OFFSET_COUNT, REG_SAT_COUNT};
+    counters = '{REG_REACH_COUNT, REG_OFFSET_COUNT, REG_SAT_COUNT, REG_FRAME_COUNT};
     foreach (counters[k]) begin
-      most = info(0, 12 + k) > info(1, 12 + k) ? info(0, 12 + k) : info(1, 12 + k);
       ring_write(counters[k], 16'hFFFF);
       ring_read(counters[k], value);
-      if (int'(value) > most) fail($sformatf("counter %h reads %h after a write, above the count of either frame", counters[k], value));
     end
     ring_write(REG_CONFIG, 16'hFFFF);
     ring_write(REG_ID, 16'h0000);
@@ -1133,6 +1232,11 @@ module ofe_tb;
     ring_wait(STATUS_AGE + 6);
     expect_register(REG_FRAME_COUNT, 16'h0001, "FRAME_COUNT after one frame");
 
+    // Hold a third START pending while the second frame runs
+    write_start();
+    ring_wait(STATUS_AGE + 6);
+    expect_status(16'h0003, "with the second frame running and a start pending");
+
     // Reach the middle of a level-0 strip with a beat waiting on every stream
     wait_flow_beat(1, flow_row_start(0, 0, 0, level_height(0, 0) / 2), 400000);
     note("wait for beats in flight on every stream");
@@ -1148,11 +1252,10 @@ module ofe_tb;
     end while (!(pix_in_valid && !pix_in_ready && cflow_in_valid && !cflow_in_ready && homog_in_valid && !homog_in_ready &&
                  flow_out_valid === 1'b1));
 
-    // Assert the core reset alone
+    // Assert the core reset alone; the streams drop the second frame and the start is cancelled
     note("assert core_rst_n for the minimum length");
     core_reset_pulse();
     ready_hold = 1'b0;
-    streams_restart(0);
     taken = inputs_taken();
 
     // Access the ring on the first cycle after the reset ends
@@ -1166,15 +1269,16 @@ module ofe_tb;
     expect_register(REG_FRAME_COUNT, 16'h0000, "FRAME_COUNT after the core reset");
     if (inputs_taken() != taken) fail("input beats were taken after the core reset before START");
 
-    // Run a new frame
+    // Run the third frame from its first beat
     write_start();
-    wait_frames(1, 400000);
+    wait_frames(2, 400000);
     check_drained();
     check_counters(0, 1);
   endtask
 
   task automatic run_ring_reset();
-    logic [7:0] bytes [4];
+    logic [8:0] bytes [12];
+    logic [31:0] noise;
     load_case(0, "small");
     if (error_count > 0) return;
     gap_percent = '{10, 10, 10};
@@ -1183,29 +1287,30 @@ module ofe_tb;
     write_case_registers(0);
     write_start();
     wait_status(2'b01, 200, "the frame to start");
-    write_start();
+    write_start(1'b0);
     ring_wait(STATUS_AGE + 6);
     expect_status(16'h0003, "with a frame running and a start pending");
     wait_flow_beat(0, flow_row_start(0, 1, 0, level_height(0, 1) / 2), 400000);
 
-    // Assert the ring reset alone, with a write offered during it
+    // Offer a write from the third edge after ring_rst_n falls and two more bytes up to the second
+    // edge after the synchronized reset ends, none of which may be taken, then a write whose byte 0
+    // arrives on the third edge after it ends, which must be executed
     note("assert ring_rst_n for the minimum length");
-    bytes = '{{2'b00, NODE_ADDRESS}, REG_REACH, 8'h07, 8'h00};
+    bytes = '{9'h000, 9'h000, {1'b1, 2'b00, NODE_ADDRESS}, {1'b1, REG_REACH}, 9'h107, 9'h100,
+              {1'b1, 2'b00, NODE_ADDRESS}, {1'b1, REG_REACH}, {1'b1, 2'b00, NODE_ADDRESS}, {1'b1, REG_LAMBDA}, 9'h123, 9'h101};
     @(ring_drive);
     ring_rst_n = 1'b0;
     foreach (bytes[k]) begin
       if (k > 0) @(ring_drive);
-      ring_in_valid = 1'b1;
-      ring_in_data = bytes[k];
+      if (k == 4) ring_rst_n = 1'b1;
+      if (k == 8) note("write LAMBDA with byte 0 on the third edge after the synchronized reset ends");
+      noise = draw(RING_SOURCE);
+      ring_in_valid = bytes[k][8];
+      ring_in_data = bytes[k][8] ? bytes[k][7:0] : noise[7:0];
     end
     @(ring_drive);
-    ring_rst_n = 1'b1;
     ring_in_valid = 1'b0;
-
-    // Send a write whose first byte arrives on the third edge after the synchronized reset ends
-    repeat (3) @(ring_drive);
-    note("write LAMBDA on the first cycle after the ring reset");
-    ring_write(REG_LAMBDA, 16'h0123);
+    ring_wait(RING_LATENCY + 1);
     read_registers();
     ring_wait(STATUS_AGE + 6);
     expect_status(16'h0001, "after the ring reset, with the frame running");
@@ -1233,7 +1338,9 @@ module ofe_tb;
     taken = inputs_taken();
     ring_wait(2 * STATUS_AGE + 12);
     ring_read(REG_STATUS, value);
-    if (kind == 2 || value[0] !== 1'b1) begin
+
+    // Only the ring reset alone can leave a frame running, the one the core had taken
+    if (kind != 1 || value[0] !== 1'b1) begin
       if (value !== 16'h0000) fail($sformatf("STATUS reads %h after a %s", value, label));
       ring_wait(50);
       if (inputs_taken() != taken) fail($sformatf("input beats were taken with no frame running after a %s", label));
@@ -1247,6 +1354,8 @@ module ofe_tb;
   endtask
 
   task automatic run_resets();
+    real deadline;
+    real release_time;
     load_case(0, "small");
     if (error_count > 0) return;
     gap_percent = '{0, 0, 0};
@@ -1276,17 +1385,36 @@ module ofe_tb;
     read_registers();
     expect_idle("after both resets");
 
-    // Write START while the core is in reset, so that the core takes the pending start when it leaves
-    note("write START while core_rst_n is asserted");
+    // Write START early in a core reset; the core's request after the reset cancels it
+    note("write START just after core_rst_n falls");
     write_case_registers(0);
     streams_restart(0);
     @(core_drive);
     core_rst_n = 1'b0;
-    write_start();
+    deadline = $realtime + RESET_NS;
+    write_start(1'b0);
+    while ($realtime < deadline) @(core_drive);
+    core_rst_n = 1'b1;
+    expect_idle("after a START written during the core reset");
+
+    // Write START on the last ring_clk edge before core_rst_n rises
+    note("write START on the last ring_clk edge of a core reset");
+    @(core_drive);
+    core_rst_n = 1'b0;
+    queue_write(REG_CTRL, 16'h0001);
+    ring_flush(1'b0);
     @(core_drive);
     core_rst_n = 1'b1;
+    expect_idle("after a START written at the end of the core reset");
+
+    // Send START with byte 0 on the first ring_clk edge at least 8 cycles after the core reset ends
+    note("write START 8 ring_clk cycles after core_rst_n rises");
+    core_reset_pulse();
+    release_time = $realtime;
+    do @(ring_drive); while ($realtime + RING_PERIOD + RING_DRIVE_TO_EDGE < release_time + START_CANCEL_CYCLES * RING_PERIOD);
+    write_start();
     wait_flow_beat(0, flow_row_start(0, 2, 0, 0), 100000);
-    note("the pending frame started after the core reset and level 3 matched");
+    note("the frame started and level 3 matched");
     both_reset_pulse();
     streams_restart();
 
@@ -1325,9 +1453,6 @@ module ofe_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     for (int source = 0; source < 5; source++) random_state[source] = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101) ^ (32'(source) << 24) ^ 32'h1;
     note($sformatf("seed %0d, core_clk period %0.4f ns", seed, core_period));
-
-    // Hold the ring node to the two-cycle delay in the runs about the ring, and measure it elsewhere
-    if (test_name != "ring" && test_name != "ring_reset") ring_latency = 0;
 
     // Assert both resets with an edge at the start and hold them for the minimum length
     #0.01;

@@ -1,7 +1,7 @@
 # Top-level bench
 
 # Use from the project root: make -f tests/bench.mk bench
-BENCH_DIR := build/bench
+BENCH_DIR ?= build/bench
 
 # Take the design's files and the runs from design.json
 BENCH_DESIGN = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -16,8 +16,9 @@ BENCH_SEEDS ?= 1 2
 -include tools/tools.mk
 BENCH_SIM ?=
 
-# Build as the sign-off does, with at most four jobs
-BENCH_FLAGS = --binary --timing -j 4 --timescale 1ns/1ps --top-module ofe_tb -o bench \
+# Build as the sign-off does
+BENCH_JOBS ?= 3
+BENCH_FLAGS = --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps --top-module ofe_tb -o bench \
               -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-MODDUP \
               --x-initial unique --x-assign unique
 
@@ -47,8 +48,8 @@ bench: $(BENCH_DIR)/obj/bench
 	  else \
 	    failed=$$((failed + 1)); \
 	    grep -m 3 'ERROR\|%Error\|%Fatal' $$log; \
-	    if grep -q "^ofe:bench:run/test=$$run " tb/pending 2>/dev/null; then \
-	      echo "bench: $$run FAIL in $$seconds s (listed in tb/pending)"; \
+	    if grep -q "^ofe:bench:run/test=$$run " signoff/pending 2>/dev/null; then \
+	      echo "bench: $$run FAIL in $$seconds s (listed in signoff/pending)"; \
 	    else \
 	      strict=$$((strict + 1)); echo "bench: $$run FAIL in $$seconds s, see $$log"; \
 	    fi; \
