@@ -301,6 +301,7 @@ module ofe #(
   ofe_seed u_seed (
     .clk          (seed_clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .strip_start  (strip_start && strip_level3),
     .strip_x0     (10'(strip_x0)),
     .strip_width  (strip_width),
@@ -336,6 +337,7 @@ module ofe #(
   ofe_tensor u_tensor (
     .clk            (tensor_clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .strip_start    (strip_start),
     .strip_width    (strip_width),
     .level_rows     (12'(level_rows)),

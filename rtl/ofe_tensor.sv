@@ -3,6 +3,7 @@
 module ofe_tensor (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         strip_start,
   input  logic [6:0]   strip_width,
   input  logic [11:0]  level_rows,
@@ -39,6 +40,13 @@ module ofe_tensor (
   logic [2:0]   write_word;
   logic         write_done;
   logic         beats_done;
+  logic         above_read_ready;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0]  above_read_row;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0]   above_read_word;
+  logic         above_read_issue;
+  logic         above_data_valid;
   logic [11:0]  sub_rows_issued;
   logic [12:0]  own_limit;
   logic [12:0]  gradient_limit;
@@ -49,6 +57,7 @@ module ofe_tensor (
   ofe_tensor_gradient gradient (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .strip_start(strip_start),
     .level_rows(level_rows),
     .tbeat_data(tbeat_data),
@@ -60,6 +69,12 @@ module ofe_tensor (
     .write_word(write_word),
     .write_data(tmpl_wdata),
     .write_done(write_done),
+    .above_read_ready(above_read_ready),
+    .above_read_row(above_read_row),
+    .above_read_word(above_read_word),
+    .above_read_issue(above_read_issue),
+    .above_data_valid(above_data_valid),
+    .read_data(tmpl_rdata),
     .beats_done(beats_done)
   );
 
@@ -85,6 +100,7 @@ module ofe_tensor (
   ofe_tensor_sum sum (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .strip_start(strip_start),
     .strip_width(strip_width),
     .level_rows(level_rows),
@@ -117,6 +133,7 @@ module ofe_tensor (
   ofe_tensor_inverse inverse (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .advance(advance),
     .in_valid(sums_valid),
     .a(sum_a),
@@ -126,10 +143,11 @@ module ofe_tensor (
     .out_tensor(tensor)
   );
 
-  // Template port: one request at a time, taken in turn from the writer and the two read streams
+  // Template port: one request at a time, taken in turn from the writer and the three read streams
   localparam logic [1:0] WRITER = 2'd0;
   localparam logic [1:0] ADDER = 2'd1;
   localparam logic [1:0] SUBTRACTER = 2'd2;
+  localparam logic [1:0] ABOVE = 2'd3;
 
   logic       port_free;
   logic       write_pending;
@@ -141,14 +159,14 @@ module ofe_tensor (
 
   assign port_free = !tmpl_req || tmpl_gnt;
   assign write_pending = write_valid && !(tmpl_req && source == WRITER);
-  assign candidates = {1'b0, sub_read_ready, add_read_ready, write_pending};
+  assign candidates = {above_read_ready, sub_read_ready, add_read_ready, write_pending};
 
   always_comb begin
     next_valid = 1'b0;
     next_source = WRITER;
-    for (int offset = 1; offset <= 3; offset++) begin
+    for (int offset = 1; offset <= 4; offset++) begin
       logic [1:0] turn;
-      turn = 2'((int'(last_source) + offset) % 3);
+      turn = last_source + 2'(offset);
       if (!next_valid && candidates[turn]) begin
         next_valid = 1'b1;
         next_source = turn;
@@ -158,12 +176,13 @@ module ofe_tensor (
 
   assign add_read_issue = port_free && next_valid && next_source == ADDER;
   assign sub_read_issue = port_free && next_valid && next_source == SUBTRACTER;
+  assign above_read_issue = port_free && next_valid && next_source == ABOVE;
   assign write_done = tmpl_req && tmpl_gnt && source == WRITER;
 
   always_ff @(posedge clk) begin
     if (rst || strip_start) begin
       tmpl_req <= 1'b0;
-      last_source <= SUBTRACTER;
+      last_source <= ABOVE;
     end else if (port_free) begin
       tmpl_req <= next_valid;
       if (next_valid) begin
@@ -185,9 +204,13 @@ module ofe_tensor (
           tmpl_macro <= add_read_row[0];
           tmpl_addr <= {add_read_row[3:1], add_read_word};
         end
-        default: begin
+        SUBTRACTER: begin
           tmpl_macro <= sub_read_row[0];
           tmpl_addr <= {sub_read_row[3:1], sub_read_word};
+        end
+        default: begin
+          tmpl_macro <= above_read_row[0];
+          tmpl_addr <= {above_read_row[3:1], above_read_word};
         end
       endcase
     end
@@ -212,6 +235,7 @@ module ofe_tensor (
 
   assign add_data_valid = return_valid[1] && read_return[1] == ADDER;
   assign sub_data_valid = return_valid[1] && read_return[1] == SUBTRACTER;
+  assign above_data_valid = return_valid[1] && read_return[1] == ABOVE;
 
   // Rows of gradients written
   always_ff @(posedge clk) begin
@@ -223,22 +247,21 @@ module ofe_tensor (
   end
 
   // Tensor words of four pixels
+  // The fourth pixel stays in the inverse's last stage, which stalls, until the word before it has
+  // been written.
   logic [5:0]   out_x;
   logic [11:0]  out_row;
-  logic         assembly_full;
-  logic [255:0] assembly;
+  logic [191:0] assembly;
   logic         take_tensor;
   logic         word_complete;
   logic         tens_pending;
   logic [11:0]  tens_row;
   logic [3:0]   tens_word;
-  logic         tens_free;
 
+  assign advance = !(tensor_valid && out_x[1:0] == 2'd3 && tens_pending);
   assign take_tensor = tensor_valid && advance;
   assign word_complete = take_tensor && out_x[1:0] == 2'd3;
   assign tens_req = tens_pending && {1'b0, tens_row} < tens_row_limit;
-  assign tens_free = !tens_pending || (tens_req && tens_gnt);
-  assign advance = !assembly_full;
   assign tens_macro = tens_row[1:0];
   assign tens_addr = {tens_row[3:2], tens_word};
 
@@ -246,19 +269,13 @@ module ofe_tensor (
     if (rst || strip_start) begin
       out_x <= 6'd0;
       out_row <= 12'd0;
-      assembly_full <= 1'b0;
       tens_pending <= 1'b0;
     end else begin
       if (take_tensor) begin
         out_x <= out_x + 6'd1;
         out_row <= out_row + 12'(out_x == 6'd63);
       end
-      if (word_complete && !tens_free) begin
-        assembly_full <= 1'b1;
-      end else if (assembly_full && tens_free) begin
-        assembly_full <= 1'b0;
-      end
-      if ((word_complete || assembly_full) && tens_free) begin
+      if (word_complete) begin
         tens_pending <= 1'b1;
       end else if (tens_req && tens_gnt) begin
         tens_pending <= 1'b0;
@@ -266,22 +283,37 @@ module ofe_tensor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_tensor) begin
-      assembly[64 * out_x[1:0] +: 64] <= tensor;
+  for (genvar slot = 0; slot < 3; slot++) begin : assembly_slots
+    logic        slot_clock;
+    logic [63:0] slot_data;
+
+    ofe_clock_gate gate (
+      .clk(clk),
+      .enable(take_tensor && out_x[1:0] == 2'(slot)),
+      .scan_en(scan_en),
+      .gclk(slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_data <= tensor;
     end
+
+    assign assembly[64 * slot +: 64] = slot_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (word_complete && tens_free) begin
-      tens_wdata <= {tensor, assembly[191:0]};
-      tens_row <= out_row;
-      tens_word <= out_x[5:2];
-    end else if (assembly_full && tens_free) begin
-      tens_wdata <= assembly;
-      tens_row <= out_row - 12'(out_x == 6'd0);
-      tens_word <= out_x[5:2] - 4'd1;
-    end
+  logic word_clock;
+
+  ofe_clock_gate word_gate (
+    .clk(clk),
+    .enable(word_complete),
+    .scan_en(scan_en),
+    .gclk(word_clock)
+  );
+
+  always_ff @(posedge word_clock) begin
+    tens_wdata <= {tensor, assembly};
+    tens_row <= out_row;
+    tens_word <= out_x[5:2];
   end
 
   // Rows of tensors written

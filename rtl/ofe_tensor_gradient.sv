@@ -3,6 +3,7 @@
 module ofe_tensor_gradient (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         strip_start,
   input  logic [11:0]  level_rows,
   input  logic [119:0] tbeat_data,
@@ -14,6 +15,12 @@ module ofe_tensor_gradient (
   output logic [2:0]   write_word,
   output logic [255:0] write_data,
   input  logic         write_done,
+  output logic         above_read_ready,
+  output logic [11:0]  above_read_row,
+  output logic [2:0]   above_read_word,
+  input  logic         above_read_issue,
+  input  logic         above_data_valid,
+  input  logic [255:0] read_data,
   output logic         beats_done
 );
 
@@ -81,15 +88,25 @@ module ofe_tensor_gradient (
 
   assign upper_half = row_beats[0];
 
-  always_ff @(posedge clk) begin
-    if (take_beat && !pair_dropped) begin
+  for (genvar half = 0; half < 2; half++) begin : staging_halves
+    logic       half_clock;
+    logic [9:0] half_data [12];
+
+    ofe_clock_gate gate (
+      .clk(clk),
+      .enable(take_beat && !pair_dropped && upper_half == 1'(half)),
+      .scan_en(scan_en),
+      .gclk(half_clock)
+    );
+
+    always_ff @(posedge half_clock) begin
       for (int pixel = 0; pixel < 12; pixel++) begin
-        if (upper_half) begin
-          staging[12 + pixel] <= tbeat_data[10 * pixel +: 10];
-        end else begin
-          staging[pixel] <= tbeat_data[10 * pixel +: 10];
-        end
+        half_data[pixel] <= tbeat_data[10 * pixel +: 10];
       end
+    end
+
+    for (genvar pixel = 0; pixel < 12; pixel++) begin : pixels
+      assign staging[12 * half + pixel] = half_data[pixel];
     end
   end
 
@@ -117,10 +134,10 @@ module ofe_tensor_gradient (
   logic [9:0] incoming [8];
   logic [9:0] incoming_left;
   logic [9:0] incoming_right;
-  logic [9:0] current [8][8];
+  logic [9:0] head [8];
+  logic [9:0] head_next;
   logic [9:0] current_left;
   logic [9:0] current_right;
-  logic [9:0] previous [8][8];
   logic [9:0] left_saved;
 
   always_ff @(posedge clk) begin
@@ -134,7 +151,7 @@ module ofe_tensor_gradient (
   always_comb begin
     for (int pixel = 0; pixel < 8; pixel++) begin
       if (flushing) begin
-        incoming[pixel] = current[0][pixel];
+        incoming[pixel] = head[pixel];
       end else begin
         case (word_third)
           2'd0: incoming[pixel] = staging[1 + pixel];
@@ -148,6 +165,61 @@ module ofe_tensor_gradient (
   assign incoming_left = flushing ? current_left : staging[0];
   assign incoming_right = flushing ? current_right : staging[17];
 
+  // Template row above the gradient row, read back from the SRAM one word ahead
+  // Row g - 1 went to the SRAM with the gradients of row g - 1, so its T values come back with the
+  // word. Row 0 has no row above and uses its own values, as the frame is clamped.
+  logic       filling;
+  logic       above_needed;
+  logic       above_valid;
+  logic       above_pending;
+  logic [9:0] above_saved [8];
+  logic [9:0] above [8];
+  logic       above_clock;
+
+  assign above_read_ready = active && !flush_done && above_needed && !above_valid && !above_pending;
+  assign above_read_row = row - 12'd2;
+  assign above_read_word = row_words[2:0];
+
+  always_ff @(posedge clk) begin
+    if (rst || strip_start) begin
+      above_needed <= 1'b0;
+      above_valid <= 1'b0;
+      above_pending <= 1'b0;
+    end else begin
+      if (make_word && row_words[2:0] == 3'd7 && !flushing) begin
+        above_needed <= row != 12'd0;
+      end
+      if (above_read_issue) begin
+        above_pending <= 1'b1;
+      end
+      if (above_data_valid) begin
+        above_pending <= 1'b0;
+        above_valid <= 1'b1;
+      end else if (make_word) begin
+        above_valid <= 1'b0;
+      end
+    end
+  end
+
+  ofe_clock_gate above_gate (
+    .clk(clk),
+    .enable(above_data_valid),
+    .scan_en(scan_en),
+    .gclk(above_clock)
+  );
+
+  always_ff @(posedge above_clock) begin
+    for (int pixel = 0; pixel < 8; pixel++) begin
+      above_saved[pixel] <= read_data[32 * pixel +: 10];
+    end
+  end
+
+  always_comb begin
+    for (int pixel = 0; pixel < 8; pixel++) begin
+      above[pixel] = above_needed ? above_saved[pixel] : head[pixel];
+    end
+  end
+
   // Gradients of the head word of the current row
   logic [9:0]  window [10];
   logic [31:0] gradient_pixel [8];
@@ -157,27 +229,28 @@ module ofe_tensor_gradient (
   always_comb begin
     window[0] = row_words == 4'd0 ? current_left : left_saved;
     for (int pixel = 0; pixel < 8; pixel++) begin
-      window[pixel + 1] = current[0][pixel];
+      window[pixel + 1] = head[pixel];
     end
-    window[9] = row_words[2:0] == 3'd7 ? current_right : current[1][0];
+    window[9] = row_words[2:0] == 3'd7 ? current_right : head_next;
     for (int pixel = 0; pixel < 8; pixel++) begin
       gradient_x[pixel] = {1'b0, window[pixel + 2]} - {1'b0, window[pixel]};
-      gradient_y[pixel] = {1'b0, incoming[pixel]} - {1'b0, previous[0][pixel]};
-      gradient_pixel[pixel] = {gradient_y[pixel], gradient_x[pixel], current[0][pixel]};
+      gradient_y[pixel] = {1'b0, incoming[pixel]} - {1'b0, above[pixel]};
+      gradient_pixel[pixel] = {gradient_y[pixel], gradient_x[pixel], head[pixel]};
     end
   end
 
   // Word step: fill for row 0, write row y - 1 while row y arrives, then flush row Hn - 1
-  logic        filling;
+  // The row counter stays at Hn while the last row flushes, so the gradient row is always row - 1.
   logic [11:0] gradient_row;
   logic        write_free;
   logic        row_allowed;
 
   assign filling = row == 12'd0 && !flushing;
-  assign gradient_row = flushing ? level_rows - 12'd1 : row - 12'd1;
+  assign gradient_row = row - 12'd1;
   assign write_free = !write_valid || write_done;
   assign row_allowed = {1'b0, gradient_row} < row_limit;
-  assign make_word = active && !flush_done && word_ready && (filling || (write_free && row_allowed));
+  assign make_word = active && !flush_done && word_ready
+                     && (filling || (write_free && row_allowed && (!above_needed || above_valid)));
 
   always_ff @(posedge clk) begin
     if (rst || strip_start) begin
@@ -208,22 +281,39 @@ module ofe_tensor_gradient (
     end
   end
 
-  // Row buffers rotate by one word per step, so the head word is always word w
-  always_ff @(posedge clk) begin
-    if (make_word) begin
-      for (int word = 0; word < 7; word++) begin
-        current[word] <= current[word + 1];
-        previous[word] <= previous[word + 1];
+  // Row buffer rotates by one word per step, so the head word is always word w
+  // Each stage of the rotation holds the complement of the one before it, because the kit's
+  // flip-flops have an inverting output only. Word 7 is held true, word 0 complemented.
+  logic [9:0] current [8][8];
+  logic       word_clock;
+
+  ofe_clock_gate word_gate (
+    .clk(clk),
+    .enable(make_word),
+    .scan_en(scan_en),
+    .gclk(word_clock)
+  );
+
+  always_comb begin
+    for (int pixel = 0; pixel < 8; pixel++) begin
+      head[pixel] = ~current[0][pixel];
+    end
+    head_next = current[1][0];
+  end
+
+  always_ff @(posedge word_clock) begin
+    for (int word = 0; word < 7; word++) begin
+      for (int pixel = 0; pixel < 8; pixel++) begin
+        current[word][pixel] <= ~current[word + 1][pixel];
       end
-      current[7] <= incoming;
-      previous[7] <= filling ? incoming : current[0];
-      left_saved <= current[0][7];
-      if (row_words == 4'd0) begin
-        current_left <= incoming_left;
-      end
-      if (row_words[2:0] == 3'd7) begin
-        current_right <= incoming_right;
-      end
+    end
+    current[7] <= incoming;
+    left_saved <= head[7];
+    if (row_words == 4'd0) begin
+      current_left <= incoming_left;
+    end
+    if (row_words[2:0] == 3'd7) begin
+      current_right <= incoming_right;
     end
   end
 
@@ -238,13 +328,20 @@ module ofe_tensor_gradient (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (make_word && !filling) begin
-      write_row <= gradient_row;
-      write_word <= row_words[2:0];
-      for (int pixel = 0; pixel < 8; pixel++) begin
-        write_data[32 * pixel +: 32] <= gradient_pixel[pixel];
-      end
+  logic write_clock;
+
+  ofe_clock_gate write_gate (
+    .clk(clk),
+    .enable(make_word && !filling),
+    .scan_en(scan_en),
+    .gclk(write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_row <= gradient_row;
+    write_word <= row_words[2:0];
+    for (int pixel = 0; pixel < 8; pixel++) begin
+      write_data[32 * pixel +: 32] <= gradient_pixel[pixel];
     end
   end
 

@@ -3,6 +3,7 @@
 module ofe_tensor_sum (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               strip_start,
   input  logic [6:0]         strip_width,
   input  logic [11:0]        level_rows,
@@ -29,8 +30,9 @@ module ofe_tensor_sum (
 );
 
   // Each strip column keeps the sum of its products over five rows. Pass t (from -2 to Hn - 1)
-  // adds row t + 2 and subtracts row t - 3, then feeds the column into a five-column window. Two
-  // zero columns follow the 64 columns of every pass, so that the window sees zeros beyond the strip.
+  // adds row t + 2 and subtracts row t - 3, and the window of five columns is read from the newest
+  // column sums. Two empty items follow the 64 columns of every pass to close the windows at the
+  // strip's east edge.
 
   // Row streams
   logic [11:0] sub_row_count;
@@ -51,6 +53,7 @@ module ofe_tensor_sum (
   ofe_tensor_stream add_stream (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .strip_start(strip_start),
     .row_count(level_rows),
     .rows_written(rows_written),
@@ -70,6 +73,7 @@ module ofe_tensor_sum (
   ofe_tensor_stream sub_stream (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .strip_start(strip_start),
     .row_count(sub_row_count),
     .rows_written(rows_written),
@@ -123,34 +127,47 @@ module ofe_tensor_sum (
     end
   end
 
+  // Stop the pipeline while the unit stalls
+  logic pipe_clock;
+
+  ofe_clock_gate pipe_gate (
+    .clk(clk),
+    .enable(advance || rst),
+    .scan_en(scan_en),
+    .gclk(pipe_clock)
+  );
+
   // Select the pixels of the added and subtracted rows, zero outside the strip (stage 1)
-  logic              valid_1;
-  logic              column_1;
-  logic              first_1;
-  logic              centre_1;
+  // The oldest two columns of item p's window are p - 3 and p - 4. They exist from p = 3 and 4 on,
+  // and the empty items 64 and 65 move no column in, so they count up to p = 64 and 63 only.
+  logic               valid_1;
+  logic               column_1;
+  logic               first_1;
+  logic               centre_1;
+  logic [4:3]         reach_1;
   logic signed [10:0] add_x_1;
   logic signed [10:0] add_y_1;
   logic signed [10:0] sub_x_1;
   logic signed [10:0] sub_y_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clock) begin
     if (rst) begin
       valid_1 <= 1'b0;
-    end else if (advance) begin
+    end else begin
       valid_1 <= fire;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      column_1 <= column_item;
-      first_1 <= pass == 13'd0;
-      centre_1 <= pass >= 13'd2 && item >= 7'd2;
-      add_x_1 <= column_item && in_strip && adding ? add_x : 11'sd0;
-      add_y_1 <= column_item && in_strip && adding ? add_y : 11'sd0;
-      sub_x_1 <= column_item && in_strip && subtracting ? sub_x : 11'sd0;
-      sub_y_1 <= column_item && in_strip && subtracting ? sub_y : 11'sd0;
-    end
+  always_ff @(posedge pipe_clock) begin
+    column_1 <= column_item;
+    first_1 <= pass == 13'd0;
+    centre_1 <= pass >= 13'd2 && item >= 7'd2;
+    reach_1[3] <= item >= 7'd3 && item <= 7'd64;
+    reach_1[4] <= item >= 7'd4 && item <= 7'd63;
+    add_x_1 <= column_item && in_strip && adding ? add_x : 11'sd0;
+    add_y_1 <= column_item && in_strip && adding ? add_y : 11'sd0;
+    sub_x_1 <= column_item && in_strip && subtracting ? sub_x : 11'sd0;
+    sub_y_1 <= column_item && in_strip && subtracting ? sub_y : 11'sd0;
   end
 
   // Form the products, rounded by 6 bits (stage 2)
@@ -158,6 +175,7 @@ module ofe_tensor_sum (
   logic               column_2;
   logic               first_2;
   logic               centre_2;
+  logic [4:3]         reach_2;
   logic [13:0]        add_xx;
   logic signed [14:0] add_xy;
   logic [13:0]        add_yy;
@@ -177,29 +195,32 @@ module ofe_tensor_sum (
     return 15'((full + (full < 22'sd0 ? 22'sd31 : 22'sd32)) >>> 6);
   endfunction
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clock) begin
     if (rst) begin
       valid_2 <= 1'b0;
-    end else if (advance) begin
+    end else begin
       valid_2 <= valid_1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      column_2 <= column_1;
-      first_2 <= first_1;
-      centre_2 <= centre_1;
-      add_xx <= square(add_x_1);
-      add_xy <= product(add_x_1, add_y_1);
-      add_yy <= square(add_y_1);
-      sub_xx <= square(sub_x_1);
-      sub_xy <= product(sub_x_1, sub_y_1);
-      sub_yy <= square(sub_y_1);
-    end
+  always_ff @(posedge pipe_clock) begin
+    column_2 <= column_1;
+    first_2 <= first_1;
+    centre_2 <= centre_1;
+    reach_2 <= reach_1;
+    add_xx <= square(add_x_1);
+    add_xy <= product(add_x_1, add_y_1);
+    add_yy <= square(add_y_1);
+    sub_xx <= square(sub_x_1);
+    sub_xy <= product(sub_x_1, sub_y_1);
+    sub_yy <= square(sub_y_1);
   end
 
-  // Update the column sum, rotate the columns by one and shift the window (stage 3)
+  // Update the column sum and rotate the columns by one (stage 3)
+  // The columns move through a chain in which each stage holds the complement of the one before it,
+  // because the kit's flip-flops have an inverting output only. Column c of the pass is in stage
+  // 63 once written, stage 0 holds the oldest column complemented, and the window's columns are
+  // stages 59 to 63, every second one complemented.
   typedef struct packed {
     logic [16:0]        xx;
     logic signed [17:0] xy;
@@ -207,9 +228,11 @@ module ofe_tensor_sum (
   } column_t;
 
   column_t column_sum [64];
+  column_t oldest;
   column_t updated;
-  column_t window [5];
-  logic    window_fresh;
+  logic    column_clock;
+
+  assign oldest = ~column_sum[0];
 
   always_comb begin
     if (first_2) begin
@@ -217,44 +240,53 @@ module ofe_tensor_sum (
       updated.xy = 18'(add_xy) - 18'(sub_xy);
       updated.yy = 17'(add_yy) - 17'(sub_yy);
     end else begin
-      updated.xx = column_sum[0].xx + 17'(add_xx) - 17'(sub_xx);
-      updated.xy = column_sum[0].xy + 18'(add_xy) - 18'(sub_xy);
-      updated.yy = column_sum[0].yy + 17'(add_yy) - 17'(sub_yy);
+      updated.xx = oldest.xx + 17'(add_xx) - 17'(sub_xx);
+      updated.xy = oldest.xy + 18'(add_xy) - 18'(sub_xy);
+      updated.yy = oldest.yy + 17'(add_yy) - 17'(sub_yy);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && valid_2 && column_2) begin
-      for (int column = 0; column < 63; column++) begin
-        column_sum[column] <= column_sum[column + 1];
-      end
-      column_sum[63] <= updated;
+  ofe_clock_gate column_gate (
+    .clk(clk),
+    .enable(advance && valid_2 && column_2),
+    .scan_en(scan_en),
+    .gclk(column_clock)
+  );
+
+  always_ff @(posedge column_clock) begin
+    for (int column = 0; column < 63; column++) begin
+      column_sum[column] <= ~column_sum[column + 1];
     end
+    column_sum[63] <= updated;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && valid_2) begin
-      for (int position = 0; position < 4; position++) begin
-        window[position] <= window[position + 1];
-      end
-      window[4] <= column_2 ? updated : '0;
-    end
-  end
+  logic       window_fresh;
+  logic [4:3] reach_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clock) begin
     if (rst) begin
       window_fresh <= 1'b0;
-    end else if (advance) begin
+    end else begin
       window_fresh <= valid_2 && centre_2;
     end
   end
 
+  always_ff @(posedge pipe_clock) begin
+    reach_3 <= reach_2;
+  end
+
   // Sum the window and add the regularizer (stage 4)
+  column_t            window [5];
   logic [19:0]        total_xx;
   logic signed [19:0] total_xy;
   logic [19:0]        total_yy;
 
   always_comb begin
+    window[0] = column_sum[63];
+    window[1] = ~column_sum[62];
+    window[2] = column_sum[61];
+    window[3] = reach_3[3] ? ~column_sum[60] : '0;
+    window[4] = reach_3[4] ? column_sum[59] : '0;
     total_xx = 20'(lambda);
     total_xy = 20'sd0;
     total_yy = 20'(lambda);
@@ -265,20 +297,18 @@ module ofe_tensor_sum (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clock) begin
     if (rst) begin
       sums_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       sums_valid <= window_fresh;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      sum_a <= total_xx[18:0];
-      sum_b <= total_xy;
-      sum_d <= total_yy[18:0];
-    end
+  always_ff @(posedge pipe_clock) begin
+    sum_a <= total_xx[18:0];
+    sum_b <= total_xy;
+    sum_d <= total_yy[18:0];
   end
 
 endmodule

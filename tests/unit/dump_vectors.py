@@ -29,10 +29,38 @@ def recip_vectors(generator):
     return [f"{m:06x} {model.recip(m):06x}" for m in mantissas]
 
 
+# Mantissas whose reciprocal ends in at least `least` zero bits, from which products that lie
+# exactly halfway between two results of the final rounding can be made
+
+def trailing_zeros(value):
+    return (value & -value).bit_length() - 1
+
+
+def round_mantissas(generator, count, least):
+    found = []
+    while len(found) < count:
+        m = generator.randrange(1 << 23, (1 << 24) - 4096)
+        while trailing_zeros(model.recip(m)) < least:
+            m += 1
+        found.append(m)
+    return found
+
+
 # Seed unit: strips of random and near-identity homographies
 
 def random_s32(generator):
     return generator.randrange(-(1 << 31), 1 << 31)
+
+
+def halfway_row(mantissa, y):
+    # W constant, so that q is known, and Xh and Yh chosen so that every pixel of the row rounds
+    # from exactly halfway, both signs and both exponents over four rows
+    exponent = y % 2
+    zeros = trailing_zeros(model.recip(mantissa))
+    shift = 37 - exponent - zeros
+    sign = 1 if y % 4 < 2 else -1
+    odd = 1 + 2 * (y // 4 % 2)
+    return sign * odd << shift, 0, -sign * (4 - odd) << shift, 0, mantissa << (5 - exponent), 0
 
 
 def homography_row(generator, kind, y, x0):
@@ -71,12 +99,17 @@ def seed_vectors(generator):
         (0, 64, 12, "ties"),
         (320, 64, 8, "ties"),
         (256, 64, 24, "random"),
+        (64, 64, 8, "halfway"),
     ]
+    mantissas = round_mantissas(generator, 8, 10)
     lines = [f"{len(cases)}"]
     for x0, width, rows, kind in cases:
         lines.append(f"{x0:x} {width:x} {rows:x}")
         for y in range(rows):
-            coefficients = homography_row(generator, kind, y, x0)
+            if kind == "halfway":
+                coefficients = halfway_row(mantissas[y], y)
+            else:
+                coefficients = homography_row(generator, kind, y, x0)
             lines.append(hex_line(model.homography_beats([coefficients]), 16))
             flows = []
             for x in range(64):
@@ -162,8 +195,49 @@ def inverse_vectors(generator):
             continue
         b = int(product ** 0.5) + generator.randint(0, 1)
         sums.append((a, b if generator.random() < 0.5 else -b, d))
+    sums += halfway_sums(generator)
     return [f"{a:05x} {b & 0xFFFFF:05x} {d:05x} {model.tensor_word(model.tensor_inverse(a, b, d, 0)):016x}"
             for a, b, d in sums]
+
+
+def halfway_products(a, b, d):
+    # which of d q, -b q and a q lie exactly halfway in their rounding by L + 6 bits
+    det = a * d - b * b
+    if det <= 0:
+        return set()
+    k = det.bit_length() - 1
+    m = det << (23 - k) if k <= 23 else min(model.rnd(det, k - 23), (1 << 24) - 1)
+    q = model.recip(m)
+    length = max(max(a, d).bit_length(), 1)
+    names = ("00", "01+" if b < 0 else "01-", "11")
+    return {name for name, value in zip(names, (d * q, -b * q, a * q))
+            if value % (1 << (length + 6)) == 1 << (length + 5)}
+
+
+def halfway_sums(generator):
+    # With max(a, d) of 19 bits, x q is halfway when x has 24 - z trailing zeros, z those of q.
+    # The mantissa of det is met by choosing det within the span that rounds to it.
+    sums = []
+    for mantissa in round_mantissas(generator, 6, 6):
+        zeros = trailing_zeros(model.recip(mantissa))
+        for target in ("00", "01+", "01-", "11"):
+            for _ in range(20000):
+                shift = generator.randint(31, 37) - 23
+                det = (mantissa << shift) + generator.randrange(-(1 << shift >> 1), 1 << shift >> 1)
+                odd = 2 * generator.randrange(1 << max(zeros - 6, 0)) + 1
+                halfway = odd << (24 - zeros)
+                if target.startswith("01"):
+                    a = generator.randrange(1 << 18, 1 << 19)
+                    b = halfway if target == "01-" else -halfway
+                    d = (det + b * b + a // 2) // a
+                else:
+                    fixed = generator.randrange(1 << 18, 1 << 19)
+                    b = int((fixed * halfway - det) ** 0.5) if fixed * halfway > det else 0
+                    a, d = (fixed, halfway) if target == "00" else (halfway, fixed)
+                if 0 <= a < 1 << 19 and 0 <= d < 1 << 19 and target in halfway_products(a, b, d):
+                    sums.append((a, b, d))
+                    break
+    return sums
 
 
 def main():

@@ -15,15 +15,17 @@ HERE = Path(__file__).resolve().parent
 UNITS = {
     "wrappers": ["rtl/ofe_sync.sv", "rtl/ofe_clock_gate.sv", "rtl/ofe_sram_256x32.sv",
                  "rtl/ofe_sram_64x256.sv"],
-    "recip": ["rtl/ofe_recip.sv"],
-    "seed": ["rtl/ofe_recip.sv", "rtl/ofe_seed.sv"],
-    "tensor": ["rtl/ofe_recip.sv", "rtl/ofe_tensor_gradient.sv", "rtl/ofe_tensor_stream.sv",
-               "rtl/ofe_tensor_sum.sv", "rtl/ofe_tensor_inverse.sv", "rtl/ofe_tensor.sv"],
-    "tensor_inverse": ["rtl/ofe_recip.sv", "rtl/ofe_tensor_inverse.sv"],
+    "recip": ["rtl/ofe_clock_gate.sv", "rtl/ofe_recip.sv"],
+    "seed": ["rtl/ofe_clock_gate.sv", "rtl/ofe_recip.sv", "rtl/ofe_seed.sv"],
+    "tensor": ["rtl/ofe_clock_gate.sv", "rtl/ofe_recip.sv", "rtl/ofe_tensor_gradient.sv",
+               "rtl/ofe_tensor_stream.sv", "rtl/ofe_tensor_sum.sv", "rtl/ofe_tensor_inverse.sv",
+               "rtl/ofe_tensor.sv"],
+    "tensor_inverse": ["rtl/ofe_clock_gate.sv", "rtl/ofe_recip.sv", "rtl/ofe_tensor_inverse.sv"],
     "ring": ["rtl/ofe_sync.sv", "rtl/ofe_ring.sv"],
 }
 
 MODELS = ["tb/models/fakeram7_256x32.sv", "tb/models/fakeram7_64x256.sv"]
+GATE = "rtl/ofe_clock_gate.sv"
 
 # The platform models the clock gate cell only in its RVT flavour, so a renamed copy is made
 # under the build folder for the LVT cell that the RTL instantiates.
@@ -58,8 +60,10 @@ def lint(unit, sources, build):
     files = [str(ROOT / source) for source in sources]
     tops = [Path(sources[-1]).stem]
     if unit == "wrappers":
-        files += [str(ROOT / model) for model in MODELS] + cell_files(build)
+        files += [str(ROOT / model) for model in MODELS]
         tops = [Path(source).stem for source in sources]
+    if GATE in sources:
+        files += cell_files(build)
     status = 0
     for top in tops:
         status |= run(["verilator", "--lint-only", "-Wall", "--timescale", "1ns/1ps",
@@ -82,7 +86,9 @@ def build_bench(unit, sources, build, jobs):
                "-o", f"tb_ofe_{unit}", "-CFLAGS", "-O1", "--x-initial", "unique", "--x-assign", "unique"]
     files = [str(ROOT / source) for source in sources]
     if unit == "wrappers":
-        files += [str(ROOT / model) for model in MODELS] + cell_files(build)
+        files += [str(ROOT / model) for model in MODELS]
+    if GATE in sources:
+        files += cell_files(build)
     command += files + [str(bench)]
     status = run(command, log)
     return status, directory / "obj" / f"tb_ofe_{unit}"

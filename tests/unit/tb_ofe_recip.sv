@@ -4,19 +4,27 @@ module tb_ofe_recip;
 
   logic clk = 1'b0;
   logic enable;
+  logic dut_clk;
   logic [23:0] m;
   logic [23:0] q;
 
   always #5 clk = ~clk;
 
-  ofe_recip dut (
+  // Stall the pipeline as its users do, by gating its clock
+  ofe_clock_gate gate (
     .clk(clk),
     .enable(enable),
+    .scan_en(1'b0),
+    .gclk(dut_clk)
+  );
+
+  ofe_recip dut (
+    .clk(dut_clk),
     .m(m),
     .q(q)
   );
 
-  // Expected values in flight, one per enabled edge
+  // Expected values in flight, one per clock edge that passes the gate
   logic [23:0] expected [3];
   logic        filled [3];
   int errors = 0;
@@ -99,13 +107,13 @@ module tb_ofe_recip;
     @(negedge clk);
 
     // Model vectors, back to back
-    $display("tb_ofe_recip: %0d model vectors, enable held high", vectors_m.size());
+    $display("tb_ofe_recip: %0d model vectors, clock always on", vectors_m.size());
     foreach (vectors_m[index]) begin
       apply(vectors_m[index], vectors_q[index], 1'b1);
     end
 
     // Model vectors with random stalls
-    $display("tb_ofe_recip: model vectors with random enable");
+    $display("tb_ofe_recip: model vectors with a randomly gated clock");
     foreach (vectors_m[index]) begin
       while ($urandom_range(3) == 0) begin
         apply(24'($urandom) | 24'h800000, 24'h0, 1'b0);

@@ -7,6 +7,7 @@ module tb_ofe_seed;
   always #5 clk = ~clk;
 
   logic         rst;
+  logic         scan_en = 1'b0;
   logic         strip_start;
   logic [9:0]   strip_x0;
   logic [6:0]   strip_width;
@@ -125,6 +126,24 @@ module tb_ofe_seed;
     end
   end
 
+  // Check that a word is held until it is taken
+  logic         held_valid = 1'b0;
+  logic [11:0]  held_row;
+  logic [2:0]   held_index;
+  logic [255:0] held_data;
+
+  always @(posedge clk) begin
+    if (!rst && held_valid && (!word_valid || word_row !== held_row || word_index !== held_index
+                               || word_data !== held_data)) begin
+      errors++;
+      $display("tb_ofe_seed: word row %0d index %0d changed before it was taken", held_row, held_index);
+    end
+    held_valid <= !rst && word_valid && !word_ready;
+    held_row <= word_row;
+    held_index <= word_index;
+    held_data <= word_data;
+  end
+
   // Check that no packet is taken outside a strip
   always @(posedge clk) begin
     if (homog_ready && !busy) begin
@@ -196,7 +215,7 @@ module tb_ofe_seed;
       run_strip(index, 40, 30);
     end
 
-    // Throughput with both streams keeping up: one row per 68 cycles
+    // Throughput with both streams keeping up: one pixel every two cycles, one row per 128 cycles
     valid_percent = 100;
     ready_percent = 100;
     start_strip(0);
@@ -206,9 +225,9 @@ module tb_ofe_seed;
     wait (expected_row == cases[0].rows);
     $display("tb_ofe_seed: steady state %0d cycles a row",
              ($time / 10 - start_cycle) / (cases[0].rows - rows_seen));
-    if (($time / 10 - start_cycle) > 68 * (cases[0].rows - rows_seen)) begin
+    if (($time / 10 - start_cycle) > 128 * (cases[0].rows - rows_seen)) begin
       errors++;
-      $display("tb_ofe_seed: slower than one row per 68 cycles");
+      $display("tb_ofe_seed: slower than one row per 128 cycles");
     end
     wait (!busy);
 

@@ -7,6 +7,7 @@ module tb_ofe_tensor;
   always #5 clk = ~clk;
 
   logic         rst;
+  logic         scan_en = 1'b0;
   logic         strip_start;
   logic [6:0]   strip_width;
   logic [11:0]  level_rows;
@@ -216,6 +217,31 @@ module tb_ofe_tensor;
       expected_tensor_word = (expected_tensor_word + 1) % 16;
       expected_tensor_row += expected_tensor_word == 0 ? 1 : 0;
     end
+  end
+
+  // Check that a request is held, with its fields, until it is granted
+  logic         template_held = 1'b0;
+  logic         tensor_held = 1'b0;
+  logic [263:0] template_request;
+  logic [263:0] template_fields;
+  logic [263:0] tensor_fields;
+
+  assign template_request = {tmpl_we, tmpl_macro, tmpl_addr, tmpl_we ? tmpl_wdata : 256'd0};
+
+  always @(posedge clk) begin
+    if (!rst && !strip_start && template_held && (!tmpl_req || template_request !== template_fields)) begin
+      errors++;
+      $display("tb_ofe_tensor: template request dropped or changed before its grant");
+    end
+    if (!rst && !strip_start && tensor_held
+        && (!tens_req || {tens_macro, tens_addr, tens_wdata} !== tensor_fields)) begin
+      errors++;
+      $display("tb_ofe_tensor: tensor request dropped or changed before its grant");
+    end
+    template_held <= !rst && tmpl_req && !tmpl_gnt;
+    tensor_held <= !rst && tens_req && !tens_gnt;
+    template_fields <= template_request;
+    tensor_fields <= {tens_macro, tens_addr, tens_wdata};
   end
 
   // Row limits as the lanes would set them: pass R needs template rows R - 9 to R and tensor rows

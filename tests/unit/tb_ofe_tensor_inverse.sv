@@ -7,6 +7,7 @@ module tb_ofe_tensor_inverse;
   always #5 clk = ~clk;
 
   logic               rst;
+  logic               scan_en = 1'b0;
   logic               advance;
   logic               in_valid;
   logic [18:0]        a;
