@@ -1,0 +1,13 @@
+# Tool commands of the flow
+
+# synthesis
+SYNTH = gatesyn tools/synth.tcl
+
+# placement and routing, which reads OpenROAD's commands
+PNR = laypnr -exit
+
+# open tools
+OPENROAD = openroad -exit
+
+# equivalence of the synthesized netlist to the RTL
+EQUIVALENCE = tools/equivalence.sh
