@@ -1,0 +1,81 @@
+# Bagamoyo-OFE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+include tools/tools.mk
+
+BUILD := build/ofe
+THREADS := 6
+FLOW_HOME ?= /opt/orfs/flow
+export OFE_BUILD := $(abspath $(BUILD))
+export THREADS FLOW_HOME
+
+RTL_SOURCES = $(shell sed -e 's|//.*||' -e 's|\#.*||' rtl/files.f 2>/dev/null)
+LAYOUT_COMMON = constraints/func.sdc flow/settings.tcl flow/load.tcl tools/tools.mk
+
+SYNTH_INPUTS = rtl/files.f $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+FLOORPLAN_INPUTS = $(BUILD)/synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl \
+	flow/pins.tcl flow/scan_swap.tcl doc/pin_order.rst
+PLACE_INPUTS = $(BUILD)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl
+
+# Run a stage unless the content of its inputs and its command match the stamp of its last run.
+define stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@hash=$$( (sha256sum $(2) && echo '$(3)') | sha256sum | cut -c1-64 ) || exit 1; \
+	if [ -f $(BUILD)/$(1).stamp ] && [ "$$(cat $(BUILD)/$(1).stamp)" = "$$hash" ] && [ -f $(4) ]; then \
+		echo "$(1): inputs unchanged since the last run, kept"; \
+	else \
+		rm -f $(BUILD)/$(1).stamp; \
+		echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
+		$(3) 2>&1 | tee $(BUILD)/logs/$(1).log | grep --line-buffered -E '^($(1)|scan|Error|ERROR)' ; \
+		status=$${PIPESTATUS[0]}; \
+		if [ $$status -ne 0 ]; then echo "$(1): failed with status $$status"; exit $$status; fi; \
+		echo $$hash > $(BUILD)/$(1).stamp; \
+		echo "$(1): done"; \
+	fi
+endef
+
+.PHONY: synth floorplan place check picture equivalence clean
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH),$(BUILD)/synth.v)
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),NETLIST=$(OFE_BUILD)/synth.v $(PNR) flow/floorplan.tcl,$(BUILD)/floorplan.odb)
+
+place: floorplan
+	$(call stage,place,$(PLACE_INPUTS),$(PNR) flow/place.tcl,$(BUILD)/place.odb)
+
+check: place
+	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \
+		--settings flow/settings.tcl \
+		--chains $(BUILD)/reports/scan_chains.txt --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+picture: place
+	DEF=$(OFE_BUILD)/place.def PICTURE=$(OFE_BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	@echo "picture: $(BUILD)/reports/place.png"
+
+equivalence: synth
+	$(EQUIVALENCE)
+
+clean:
+	rm -rf $(BUILD)
+
+# Early sign-off of the placed design: constraints, exceptions and taps in every mode
+.PHONY: early signoff-bench model-check ci
+early: place
+	signoff run signoff/ofe.toml --early $(BUILD)/place.def --out build/signoff/early
+
+# Sign-off of the design files and the bench on the RTL
+signoff-bench:
+	signoff run signoff/ofe.toml --only lock,design,bench --out build/signoff/bench
+
+# Reference model self-checks
+model-check:
+	python3 tests/test_model.py
+
+# Everything that continuous integration runs, in order
+ci: model-check signoff-bench place early check
+	@echo "ci: done"

@@ -1,0 +1,314 @@
+Floorplan and clocking
+======================
+
+Bagamoyo-OFE is laid out as one flat ASAP7 block, ``ofe``, with sixteen SRAM macros. The outline is a
+2:1 rectangle of 390.96 x 195.48 um. The stream switch meets the block on the long south edge, and
+the register ring, scan, clocks and resets on the west edge. The wide SRAMs line the north edge
+and the north-east corner, and the band SRAMs stand in the south centre. Signals route on M2 to
+M7, and M8 and M9 carry only the supply grid, whose M9 straps are the block's supply pins.
+
+This page gives the sizes, how each was derived, and what the layout scripts and the floorplan
+check hold you to. The pin order is in the Pin order document.
+
+Outline
+-------
+
+The outline was fixed from the trial synthesis of the complete RTL, after the scan swap, at a
+starting utilization of 62 % of the core area that the macros and their 2 um halos leave. Taps are
+not counted as cells.
+
+==========================================  ==================
+Quantity                                    Value
+==========================================  ==================
+Synthesized cells                           165,765
+Registers                                   60,630
+Standard-cell area after the scan swap      33,663 um2
+Macro area, eight of each SRAM              15,258 um2
+Macros with their 2 um halos                19,687 um2
+Core area needed, 33,663 / 0.62 + 19,687    73,983 um2
+Core (rows), 386.64 x 191.16 um             73,910 um2
+Die, with 2.16 um from core to die edge     390.96 x 195.48 um
+Starting utilization                        62.1 %
+==========================================  ==================
+
+The core is a whole number of rows (708 rows of 0.27 um) and sites (7,160 sites of 0.054 um),
+so the die is 2:1 exactly. When the RTL changes before the outline is frozen, you run
+``make floorplan`` and read the starting utilization that ``make check`` reports. If it lies
+outside 60 to 64 %, you size the core again with the formula in the table and change
+``die_width`` and ``die_height`` in ``flow/settings.tcl``.
+
+Macros
+------
+
+The macro script finds each SRAM by its master and the generate block that holds it, and
+computes every position from the core edges, the macro sizes and the channel widths. The macros
+are fixed before the rows are cut, and a 2 um halo around each one is kept free of rows.
+
+===========  ================  =====  ==================================================  ============
+Memory       Master            Count  Place                                               Orientation
+===========  ================  =====  ==================================================  ============
+tensor       fakeram7_64x256   4      north edge, pairs one and two from the west         MY, R0
+template     fakeram7_64x256   2      north edge, third pair                              MY, R0
+flow         fakeram7_64x256   2      north-east corner, stacked 4 um apart               R0
+band         fakeram7_256x32   8      four pairs centred on the die, 18.9 um above core   MY, R0
+===========  ================  =====  ==================================================  ============
+
+The SRAM pins all lie on one edge (M4). In a pair the west macro is mirrored (MY) and the east
+one is not (R0), so both pin edges face a shared channel, and the flow SRAMs face west into the
+core. The channel widths come from the registers and hold buffers that sit beside each pin edge.
+
+=================  =======  ==================================================================
+Channel            Width    Derivation
+=================  =======  ==================================================================
+north pair         24 um    two halos of 2 um, plus the 1,040 output and input registers of a
+                            pair (380 um2) and about five hold buffers on each of its 528 inputs
+                            (230 um2), over 46.8 um of height at 65 %
+band pair          8 um     two halos of 2 um, plus the 148 registers of a pair (54 um2) and
+                            their hold buffers (37 um2), over 42 um of height at 65 %
+band pair gap      6 um     room for the fill path from the channels to the register file
+=================  =======  ==================================================================
+
+The three north pairs spread evenly between the west core edge and a 4 um gap west of the flow
+SRAMs. The band SRAMs stand 18.9 um above the core edge, so the rows below them are wider than the
+14 um under which a row beside a macro gets no tap, and the seed unit and sequencer fit there.
+
+Placement of the units
+----------------------
+
+The units are placed by timing-driven global placement without regions. A trial that fenced the
+register file into the die centre and the four lanes into a row across the middle band, as the
+architecture sketches it, put the outer lanes 150 um from the file, and the read paths to them
+missed by up to 444 ps where free placement met them. Free placement keeps each unit compact and
+moves the register file's per-lane quad registers to their lanes. The table shows where it put
+the units in the last run (centre of each unit's cells).
+
+=============  ============  ====================================
+Unit           Centre (um)   Place
+=============  ============  ====================================
+lanes 0 to 3   109 to 150,   west half, between the band SRAMs
+               53 to 117     and the north row
+register file  281, 31       south-east of the band SRAMs
+tensor unit    182, 156      under the tensor and template SRAMs
+loader         205, 102      centre
+seed unit      353, 22       south-east corner
+flow writer    346, 67       south of the flow SRAMs
+ring node      217, 114      centre
+=============  ============  ====================================
+
+Power grid
+----------
+
+=====  ==========  ==========  ========  =================================
+Layer  Direction   Width (um)  Pitch     Role
+=====  ==========  ==========  ========  =================================
+M1     rails       0.018       0.54 um   cell rows
+M2     rails       0.018       0.54 um   cell rows, parallel to M1
+M5     vertical    0.12        5.4 um    also crosses the SRAMs' M4 bars
+M6     horizontal  0.288       5.4 um
+M7     vertical    0.544       10.8 um
+M8     horizontal  1.6         21.6 um
+M9     vertical    1.6         21.6 um   supply pins of the block
+=====  ==========  ==========  ========  =================================
+
+Each pitch holds one VDD and one VSS strap. The via cuts between M6 and M7 stand 0.078 um
+apart and those between M8 and M9 0.114 um apart, to keep the cut spacing rules.
+
+The static drop is estimated from the placed trial. It drew 0.32 W at the typical corner with
+ideal clocks, so with the clock tree about 0.45 W, or 0.64 A at 0.7 V, which is 8.1 uA per um2 of
+core. Each layer carries the current of the area between the straps of the layer above, so the
+drop on a layer is i r L^2 / 2 for the current i and resistance r per um of one strap and half
+the distance L to the next layer's strap.
+
+=====================  ==========
+Segment                Drop (mV)
+=====================  ==========
+M1 and M2 rails        0.2
+M5 straps              0.6
+M6 straps              0.8
+M7 straps              3.8
+M8 straps              2.1
+Vias, estimated        2
+Total                  about 10
+=====================  ==========
+
+That is 1.4 % of the supply on each rail, against the specification's 3 %. The SRAMs' own 1.6 mW
+and 1.1 mW add little, because each sits under at least three M7 and two M8 straps of each net.
+
+Taps, rows and keep-outs
+------------------------
+
+Tap cells (``TAPCELL_ASAP7_75t_L``) are placed every 25 um in each row and at both ends of every
+row piece, so no cell lies more than 30 um from a tap along its wells. The rows are cut 2 um
+around each macro, which is also the placement keep-out.
+
+Scan
+----
+
+After the floorplan, every ``DFFHQNx1`` to ``DFFHQNx3`` is replaced by the ``SDFHx1`` to ``SDFHx3``
+of the same threshold voltage, under the same name, with SE on ``scan_en``. ``DFFHQx4`` is barred
+in synthesis because it has no scan twin. The SDFH cells have only a QN output, so each chain
+inverts at every flip-flop.
+
+After the first global placement the flip-flops are stitched by location into 16 chains whose
+lengths differ by at most one. The ``ring_clk`` flip-flops lead chain 0 and are followed by one
+lockup latch (``DLLx1``, clocked by ``ring_clk``), which holds the shift path into ``core_clk`` for
+half a cycle. The ``core_clk`` flip-flops are sorted from north to south into 16 bands, and each
+band is walked as a snake of four strips, so every chain starts and ends at the west edge where its
+scan ports are. Each synchronizer's first stage is stitched directly ahead of its second stage, so
+no chain ends on a first stage. Each ``scan_out`` is driven by a buffer behind the chain's last
+flip-flop.
+
+Clocking
+--------
+
+===========  =============================  =================  ======================
+Clock        Period                         Uncertainty        Registers        
+===========  =============================  =================  ======================
+core_clk     673.4 ps (func), 5 ns (shift)  20 ps setup, 8 ps  60,140 and 16 SRAMs
+                                            hold
+ring_clk     10 ns (func), 5 ns (shift)     300 ps setup,      490
+                                            8 ps hold
+===========  =============================  =================  ======================
+
+The two clocks are asynchronous in functional mode, and every path between them is bounded to one
+``core_clk`` cycle with its hold check dropped, as the constraints state. In shift mode the tester
+drives both clocks in phase at 5 ns. Port budgets count from the mean arrival of each clock at its
+registers.
+
+The clocks enter on the west edge. The clock trees are not built yet, so every figure on this page
+is for ideal clocks. The tree stage is to take the SRAM clock pins off the tree while it is built
+and join them to the register tree afterwards, so that the macros are clocked with their
+neighbouring registers rather than on a separate, earlier macro tree.
+
+Reach per cycle
+---------------
+
+The reach of a stage is how far its signal can travel on a buffered wire in the time that its
+cycle leaves after the flip-flops, the clock and the stage's own logic. It is the event horizon of
+"EVE: A CAD Tool Providing Placement and Pipelining Assistance for High-Speed FPGA Circuit Designs",
+section "Event Horizon", applied to ASAP7 cells and wires, and a stage whose ends lie further apart
+calls for a pipeline register in between.
+
+The wire figure was measured at the slow corner (SS, 0.63 V, 100 C, late derate 1.05) with the
+placement parasitics that the flow uses, on 400 um of wire between two flip-flops with evenly
+spaced repeaters.
+
+==========  ============  =====================
+Repeater    Spacing (um)  Arrival at 400 um (ps)
+==========  ============  =====================
+BUFx4f      80            413
+BUFx6f      67            380
+BUFx12f     50            374
+BUFx12f     67            367
+BUFx12f     100           383
+==========  ============  =====================
+
+Each BUFx12f stage of 67 um took 42.9 ps, so a buffered wire costs 0.64 ps per um. The first
+segment, driven by the flip-flop, costs 81 ps more than a repeater stage, and setup takes 23 ps.
+The time left for wire and logic is therefore
+
+    673.4 - 20 (uncertainty) - 23 (setup) - 81 (launch) - 11 (last segment) = 538 ps
+
+so a bare wire between two flip-flops reaches 538 / 0.64 = 840 um, Manhattan. That is more than the
+die's half perimeter of 586 um, so no path of the block needs a register for its wire alone. The
+horizon closes on stages that carry logic. For a placed stage, its reach is the distance between
+its ends plus its slack over 0.64 ps per um, and a stage whose ends must lie further apart than that
+calls for a pipeline register in between.
+
+The stages below are the ones that the architecture names. The figures come from a placed trial
+in which the two stages that miss the cycle (see the run record) were left out of the synthesis
+aim, so that every other stage was built for 673.4 ps.
+
+===============================  ==========  ==========  =========  ==========  ======================
+Stage                            Logic (ps)  Distance    Slack      Reach (um)  Pipeline register
+                                             (um)        (ps)
+===============================  ==========  ==========  =========  ==========  ======================
+register-file read to the quad   0           2           535        840         none
+register (cycle 5)
+quad register to the             537         6           21         39          none, but the quad
+interpolation in the lane                                                       registers must stay
+(cycle 6)                                                                       next to their lane
+band SRAM to its output          macro       23          378        615         none
+register (cycle 1)
+band output register to the      29          42          449        745         none
+fill buffer
+fill buffer to the register      27          111         331        630         none
+file
+flow SRAM to its output          macro       134         350        680         none
+register (cycle 1)
+flow output register to the      417         65          97         215         none while the output
+sample position (cycle 2)                                                       register may move
+                                                                                towards the lanes
+pixel-in valid to ready          279         164         14         185         ready from state alone,
+                                                                                or valid registered at
+                                                                                the pins
+pixel-in data to the loader      153         149         112        325         none
+coarse-flow valid to ready       296         123         7          135         as pixel-in
+homography-in to the seed unit   137         125         98         280         none
+flow writer to flow-out          62          92          154        335         none
+flow-out ready to the            250         255         9          270         one input register at
+sequencer                                                                       the pins ahead of the
+                                                                                fan-out
+===============================  ==========  ==========  =========  ==========  ======================
+
+The flow SRAMs stand in the north-east corner and the lanes in the west half, up to 250 um apart,
+so the flow word crosses most of the die in two cycles. That holds only because the SRAM output
+registers are free to move towards the lanes. If they are fixed beside the macros, each lane needs
+a flow-word register of its own, which costs one cycle of the 22-cycle update interval (the plan
+uses about 11). The two valid-to-ready stages and the flow-out ready input are at their horizon,
+and a register at the pins, as the table gives, brings them back with a cycle of latency that the
+stream protocol allows.
+
+Run record
+----------
+
+The synthesis of the complete RTL missed the cycle by 430 ps by the synthesis estimate. Synthesized
+alone, with 60 ps at each port, every unit met 673.4 ps but ``ofe_sequencer_flow``, which missed by
+269 ps. In the block, one more stage missed.
+
+==========================  ========  ===========  ================================================
+Stage                       Cells     Miss (ps)    What it holds
+==========================  ========  ===========  ================================================
+flow-SRAM arbiter in        30,061    269 alone    a search over eight requests by slack, the
+``ofe_sequencer_flow``                             lanes' write-data assembly and the 256-bit
+                                                   select into the SRAM input registers, all in
+                                                   one cycle, with the request bookkeeping of each
+                                                   lane (``old_pass``, ``warp_word``) behind it
+``homog_in_ready`` in       6,920     95 in the    a compare of the row counter against the row
+``ofe_seed``                          block        count, driven to the port as logic, where every
+                                                   output must come from a flip-flop
+==========================  ========  ===========  ================================================
+
+Because one path missed by far, synthesis aimed the whole clock at what it could reach, and every
+unit came out slow. The placed result followed. A trial that left only these two stages out of
+the synthesis aim placed within it.
+
+============================================  ==========  ==========================
+Placed, slow corner, ideal clocks             Full RTL    The two stages left out of
+                                                          the synthesis aim (trial)
+============================================  ==========  ==========================
+setup WNS                                     -363 ps     +7 ps
+setup TNS                                     -697 ns     0
+hold WNS at the fast corner, before the tree  -14 ps      -14 ps
+utilization at placement                      64.4 %      66.1 %
+SLVT share                                    8.8 %       21.0 %
+============================================  ==========  ==========================
+
+These two stages are therefore what holds the block from its aim of -34 ps. Once they are split,
+the rest of the block places within the aim.
+
+Checks
+------
+
+``make check`` runs the floorplan check on the placed design and fails on any item below.
+
+- The outline is 2:1 and every macro is fixed inside the core, without overlap, in the orientation
+  and on the edge that this page gives.
+- No cell lies in a macro's 2 um halo, and every instance is placed.
+- The starting utilization is 62 % within 2 points, and the placed one stays under 80 %.
+- SLVT cells are at most 28 % of the placed cells.
+- The south and west pins follow the pin order, on M5 and M4, and no other signal pin exists.
+- The supply pins are on M9 only, no signal wire uses M8 or M9, and the grid reaches both.
+- All 16 chains run from ``scan_in`` to ``scan_out``, their lengths differ by at most two, chain 0
+  begins with the ``ring_clk`` flip-flops and one lockup latch, no chain ends on a synchronizer's
+  first stage, and every scan flip-flop is in exactly one chain.

@@ -1,0 +1,17 @@
+# Layout picture from a DEF
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavor {L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram7_64x256.lef
+read_lef $platform_dir/lef/fakeram7_256x32.lef
+read_def $::env(DEF)
+
+# Show cells, macros and pins, and hide the power grid and the wires.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
+    lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.2 {*}$options $::env(PICTURE)

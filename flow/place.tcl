@@ -1,0 +1,39 @@
+# Placement stage
+
+source [file dirname [info script]]/load.tcl
+
+# load the floorplan
+read_db $build_dir/floorplan.odb
+read_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+
+# place, then stitch the chains by location
+puts "place: first global placement"
+global_placement -density $place_density
+source $repo_dir/flow/scan_stitch.tcl
+
+# buffer the ports and place for timing
+puts "place: port buffers and timing-driven placement"
+buffer_ports
+global_placement -density $place_density -timing_driven -incremental
+estimate_parasitics -placement
+
+# Buffer scan_en as well, although case analysis holds it in functional mode, so that it reaches
+# every scan flip-flop and clock gate within the shift cycle.
+puts "place: repair of slew, load and fanout"
+repair_design -case_ports
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port -net_name scan_en_tree
+detailed_placement
+
+# repair setup
+puts "place: setup repair"
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+# report and save
+estimate_parasitics -placement
+report_stage place
+write_stage place
