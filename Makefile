@@ -18,6 +18,7 @@ SYNTH_INPUTS = rtl/files.f $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl t
 FLOORPLAN_INPUTS = $(BUILD)/synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/pins.tcl flow/scan_swap.tcl doc/pin_order.rst
 PLACE_INPUTS = $(BUILD)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl
+CTS_INPUTS = $(BUILD)/place.odb $(LAYOUT_COMMON) flow/cts.tcl
 
 # Run a stage unless the content of its inputs and its command match the stamp of its last run.
 define stage
@@ -36,7 +37,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place check picture equivalence clean
+.PHONY: synth floorplan place cts check picture equivalence clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH),$(BUILD)/synth.v)
@@ -46,6 +47,9 @@ floorplan: synth
 
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(PNR) flow/place.tcl,$(BUILD)/place.odb)
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(PNR) flow/cts.tcl,$(BUILD)/cts.odb)
 
 check: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \
@@ -68,9 +72,9 @@ clean:
 early: place
 	signoff run signoff/ofe.toml --early $(BUILD)/place.def --out build/signoff/early
 
-# Sign-off of the design files and the bench on the RTL
+# Sign-off of the design files, the bench on the RTL and the mutants
 signoff-bench:
-	signoff run signoff/ofe.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/ofe.toml --only lock,design,bench,mutants --out build/signoff/bench
 
 # Reference model self-checks
 model-check:
