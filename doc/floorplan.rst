@@ -13,7 +13,8 @@ check hold you to. The pin order is in the Pin order document.
 Outline
 -------
 
-The outline was fixed from the trial synthesis of the complete RTL, after the scan swap, at a
+The outline was fixed from the trial synthesis of the complete RTL at commit 5c77071 (run 001,
+before the tensor and seed units were reduced), after the scan swap, at a
 starting utilization of 62 % of the core area that the macros and their 2 um halos leave. Taps are
 not counted as cells.
 
@@ -175,10 +176,29 @@ The two clocks are asynchronous in functional mode, and every path between them 
 drives both clocks in phase at 5 ns. Port budgets count from the mean arrival of each clock at its
 registers.
 
-The clocks enter on the west edge. The clock trees are not built yet, so every figure on this page
-is for ideal clocks. The tree stage is to take the SRAM clock pins off the tree while it is built
-and join them to the register tree afterwards, so that the macros are clocked with their
-neighbouring registers rather than on a separate, earlier macro tree.
+The clocks enter on the west edge. The tree stage takes the SRAM clock pins off the clock nets
+while the trees are built, and then joins each one to the leaf of its own output register, so that
+the macros are clocked with their neighbouring registers rather than on a separate, earlier macro
+tree. Clock wires are estimated on M5. The figures above this section are for ideal clocks. The
+first tree, on the placed design of the run record, gave these results.
+
+=============================================  ==================  ==================
+Result                                         core_clk            ring_clk
+=============================================  ==================  ==================
+sinks                                          60,140              491
+clock buffers                                  4,007               35
+levels                                         11 to 13            5
+latency                                        422 to 436 ps       217 to 218 ps
+skew of the tree                               14 ps               1 ps
+largest slew at a register                     32 ps               30 ps
+=============================================  ==================  ==================
+
+Hold repair at the fast corner then met every check (worst slack +0.4 ps) with 28,600 hold
+buffers, and setup stood at -377 ps. Of the 26,500 buffers of the first hold pass, 9,700 lead to
+scan inputs, 6,000 to SRAM inputs and 10,500 to functional flip-flops and logic. The scan and
+functional ones mostly join flip-flops of differently gated branches, whose latencies differ by
+up to 77 ps. The clock gates are reached up to 265 ps before their registers, which their enable
+paths pay for in the gating check.
 
 Reach per cycle
 ---------------

@@ -8,4 +8,5 @@ the fast corner. A dash means the stage did not produce the figure.
 Run  Commit     Stage       WNS     TNS (ns)  Hold   Overflow  DRC    Cells      Record
 ===  =========  ==========  ======  ========  =====  ========  =====  =========  ===========================
 001  5c77071    synthesis   -426    -         -      -         -      183,205    first synthesis, size
+002  ac256d6    placement   -362.5  -697.5    -14.0  -         -      165,765    first placement
 ===  =========  ==========  ======  ========  =====  ========  =====  =========  ===========================
