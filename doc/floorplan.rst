@@ -2,7 +2,7 @@ Floorplan and clocking
 ======================
 
 Bagamoyo-OFE is laid out as one flat ASAP7 block, ``ofe``, with sixteen SRAM macros. The outline is a
-2:1 rectangle of 390.96 x 195.48 um. The stream switch meets the block on the long south edge, and
+2:1 rectangle of 372.60 x 186.30 um. The stream switch meets the block on the long south edge, and
 the register ring, scan, clocks and resets on the west edge. The wide SRAMs line the north edge
 and the north-east corner, and the band SRAMs stand in the south centre. Signals route on M2 to
 M7, and M8 and M9 carry only the supply grid, whose M9 straps are the block's supply pins.
@@ -13,26 +13,26 @@ check hold you to. The pin order is in the Pin order document.
 Outline
 -------
 
-The outline was fixed from the trial synthesis of the complete RTL at commit 5c77071 (run 001,
-before the tensor and seed units were reduced), after the scan swap, at a
-starting utilization of 62 % of the core area that the macros and their 2 um halos leave. Taps are
+The outline is sized from the synthesis of the current RTL, after the flow-SRAM arbiter was split
+and the tensor and seed units were reduced. It counts the cells after the scan swap, at a starting
+utilization of 62 % of the core area that the macros and their 2 um halos leave. Taps are
 not counted as cells.
 
 ==========================================  ==================
 Quantity                                    Value
 ==========================================  ==================
-Synthesized cells                           165,765
-Registers                                   60,630
-Standard-cell area after the scan swap      33,663 um2
+Synthesized cells                           134,807
+Registers                                   56,464
+Standard-cell area after the scan swap      29,359 um2
 Macro area, eight of each SRAM              15,258 um2
 Macros with their 2 um halos                19,687 um2
-Core area needed, 33,663 / 0.62 + 19,687    73,983 um2
-Core (rows), 386.64 x 191.16 um             73,910 um2
-Die, with 2.16 um from core to die edge     390.96 x 195.48 um
-Starting utilization                        62.1 %
+Core area needed, 29,359 / 0.62 + 19,687    67,040 um2
+Core (rows), 368.28 x 181.98 um             67,020 um2
+Die, with 2.16 um from core to die edge     372.60 x 186.30 um
+Starting utilization                        62.0 %
 ==========================================  ==================
 
-The core is a whole number of rows (708 rows of 0.27 um) and sites (7,160 sites of 0.054 um),
+The core is a whole number of rows (674 rows of 0.27 um) and sites (6,820 sites of 0.054 um),
 so the die is 2:1 exactly. When the RTL changes before the outline is frozen, you run
 ``make floorplan`` and read the starting utilization that ``make check`` reports. If it lies
 outside 60 to 64 %, you size the core again with the formula in the table and change
@@ -55,7 +55,7 @@ band         fakeram7_256x32   8      four pairs centred on the die, 18.9 um abo
 ===========  ================  =====  ==================================================  ============
 
 The SRAM pins all lie on one edge (M4). In a pair the west macro is mirrored (MY) and the east
-one is not (R0), so both pin edges face a shared channel, and the flow SRAMs face west into the
+one is not (R0), so both pin edges face a common channel, and the flow SRAMs face west into the
 core. The channel widths come from the registers and hold buffers that sit beside each pin edge.
 
 =================  =======  ==================================================================
@@ -86,14 +86,14 @@ the units in the last run (centre of each unit's cells).
 =============  ============  ====================================
 Unit           Centre (um)   Place
 =============  ============  ====================================
-lanes 0 to 3   109 to 150,   west half, between the band SRAMs
-               53 to 117     and the north row
-register file  281, 31       south-east of the band SRAMs
-tensor unit    182, 156      under the tensor and template SRAMs
-loader         205, 102      centre
-seed unit      353, 22       south-east corner
-flow writer    346, 67       south of the flow SRAMs
-ring node      217, 114      centre
+lanes 0 to 3   104 to 146,   west half, between the band SRAMs
+               54 to 111     and the north row
+register file  285, 25       south-east of the band SRAMs
+tensor unit    188, 145      under the tensor and template SRAMs
+loader         225, 81       centre
+seed unit      349, 31       south-east corner
+flow writer    332, 69       south of the flow SRAMs
+ring node      237, 82       centre
 =============  ============  ====================================
 
 Power grid
@@ -165,7 +165,7 @@ Clocking
 ===========  =============================  =================  ======================
 Clock        Period                         Uncertainty        Registers        
 ===========  =============================  =================  ======================
-core_clk     673.4 ps (func), 5 ns (shift)  20 ps setup, 8 ps  60,140 and 16 SRAMs
+core_clk     673.4 ps (func), 5 ns (shift)  20 ps setup, 8 ps  55,974 and 16 SRAMs
                                             hold
 ring_clk     10 ns (func), 5 ns (shift)     300 ps setup,      490
                                             8 ps hold
@@ -180,25 +180,25 @@ The clocks enter on the west edge. The tree stage takes the SRAM clock pins off 
 while the trees are built, and then joins each one to the leaf of its own output register, so that
 the macros are clocked with their neighbouring registers rather than on a separate, earlier macro
 tree. Clock wires are estimated on M5. The figures above this section are for ideal clocks. The
-first tree, on the placed design of the run record, gave these results.
+tree of the current RTL gave these results.
 
 =============================================  ==================  ==================
 Result                                         core_clk            ring_clk
 =============================================  ==================  ==================
-sinks                                          60,140              491
-clock buffers                                  4,007               35
-levels                                         11 to 13            5
-latency                                        422 to 436 ps       217 to 218 ps
-skew of the tree                               14 ps               1 ps
-largest slew at a register                     32 ps               30 ps
+sinks                                          55,974              491
+clock buffers                                  3,486               44
+levels                                         up to 14            up to 6
+latency                                        425 to 440 ps       240 to 247 ps
+skew of the tree                               15 ps               8 ps
+largest slew at a register                     39 ps               30 ps
 =============================================  ==================  ==================
 
-Hold repair at the fast corner then met every check (worst slack +0.4 ps) with 28,600 hold
-buffers, and setup stood at -377 ps. Of the 26,500 buffers of the first hold pass, 9,700 lead to
-scan inputs, 6,000 to SRAM inputs and 10,500 to functional flip-flops and logic. The scan and
-functional ones mostly join flip-flops of differently gated branches, whose latencies differ by
-up to 77 ps. The clock gates are reached up to 265 ps before their registers, which their enable
-paths pay for in the gating check.
+After hold repair at the fast corner and setup repair at the slow corner, setup stood at +0.9 ps
+and hold at +0.4 ps, with 29,350 hold buffers. Of the 29,100 that the report names,
+6,500 lead to scan inputs, 2,700 to SRAM inputs, 18,000 to functional flip-flops and logic and
+the rest to more than one kind. Most join flip-flops of differently gated branches, whose
+latencies differ by up to 79 ps. The clock gates are reached up to 231 ps before their
+registers, which their enable paths pay for in the gating check.
 
 Reach per cycle
 ---------------
@@ -230,92 +230,88 @@ The time left for wire and logic is therefore
     673.4 - 20 (uncertainty) - 23 (setup) - 81 (launch) - 11 (last segment) = 538 ps
 
 so a bare wire between two flip-flops reaches 538 / 0.64 = 840 um, Manhattan. That is more than the
-die's half perimeter of 586 um, so no path of the block needs a register for its wire alone. The
+die's half perimeter of 559 um, so no path of the block needs a register for its wire alone. The
 horizon closes on stages that carry logic. For a placed stage, its reach is the distance between
 its ends plus its slack over 0.64 ps per um, and a stage whose ends must lie further apart than that
 calls for a pipeline register in between.
 
-The stages below are the ones that the architecture names. The figures come from a placed trial
-in which the two stages that miss the cycle (see the run record) were left out of the synthesis
-aim, so that every other stage was built for 673.4 ps.
+The stages below are the ones that the architecture names, with the figures of the placed design
+of the current RTL.
 
 ===============================  ==========  ==========  =========  ==========  ======================
 Stage                            Logic (ps)  Distance    Slack      Reach (um)  Pipeline register
                                              (um)        (ps)
 ===============================  ==========  ==========  =========  ==========  ======================
-register-file read to the quad   0           2           535        840         none
+register-file read to the quad   0           0           455        710         none
 register (cycle 5)
-quad register to the             537         6           21         39          none, but the quad
+quad register to the             518         12          26         53          none, but the quad
 interpolation in the lane                                                       registers must stay
 (cycle 6)                                                                       next to their lane
-band SRAM to its output          macro       23          378        615         none
+band SRAM to its output          macro       37          380        630         none
 register (cycle 1)
-band output register to the      29          42          449        745         none
+band output register to the      304         173         196        480         none
 fill buffer
-fill buffer to the register      27          111         331        630         none
+fill buffer to the register      55          112         356        670         none
 file
-flow SRAM to its output          macro       134         350        680         none
+flow SRAM to its output          macro       100         350        645         none
 register (cycle 1)
-flow output register to the      417         65          97         215         none while the output
+flow output register to the      420         55          110        225         none while the output
 sample position (cycle 2)                                                       register may move
                                                                                 towards the lanes
-pixel-in valid to ready          279         164         14         185         ready from state alone,
-                                                                                or valid registered at
-                                                                                the pins
-pixel-in data to the loader      153         149         112        325         none
-coarse-flow valid to ready       296         123         7          135         as pixel-in
-homography-in to the seed unit   137         125         98         280         none
-flow writer to flow-out          62          92          154        335         none
-flow-out ready to the            250         255         9          270         one input register at
-sequencer                                                                       the pins ahead of the
-                                                                                fan-out
+pixel-in valid to ready          161         187         80         310         none
+pixel-in data to the loader      110         184         110        355         none
+coarse-flow valid to ready       193         124         63         220         none
+homography-in to the seed unit   183         98          103        260         none
+flow writer to flow-out          69          157         123        350         none
+flow-out ready to the flow       222         162         38         220         none, with 60 um to
+writer                                                                          spare
 ===============================  ==========  ==========  =========  ==========  ======================
 
-The flow SRAMs stand in the north-east corner and the lanes in the west half, up to 250 um apart,
+The flow SRAMs stand in the north-east corner and the lanes in the west half, up to 245 um apart,
 so the flow word crosses most of the die in two cycles. That holds only because the SRAM output
 registers are free to move towards the lanes. If they are fixed beside the macros, each lane needs
 a flow-word register of its own, which costs one cycle of the 22-cycle update interval (the plan
-uses about 11). The two valid-to-ready stages and the flow-out ready input are at their horizon,
-and a register at the pins, as the table gives, brings them back with a cycle of latency that the
-stream protocol allows.
+uses about 11). The stream handshakes now have between 60 and 120 um of reach to spare. In the
+first RTL, whose ready logic was deeper, the valid-to-ready stages reached only 135 to 185 um.
 
 Run record
 ----------
 
-The synthesis of the complete RTL missed the cycle by 430 ps by the synthesis estimate. Synthesized
-alone, with 60 ps at each port, every unit met 673.4 ps but ``ofe_sequencer_flow``, which missed by
-269 ps. In the block, one more stage missed.
+The first synthesis of the complete RTL (184,318 cells) missed the cycle by 442 ps by the synthesis
+estimate. Synthesized alone, with 60 ps at each port, every unit met 673.4 ps but
+``ofe_sequencer_flow``, which missed by 269 ps, and in the block one more stage missed.
 
-==========================  ========  ===========  ================================================
-Stage                       Cells     Miss (ps)    What it holds
-==========================  ========  ===========  ================================================
-flow-SRAM arbiter in        30,061    269 alone    a search over eight requests by slack, the
-``ofe_sequencer_flow``                             lanes' write-data assembly and the 256-bit
-                                                   select into the SRAM input registers, all in
-                                                   one cycle, with the request bookkeeping of each
-                                                   lane (``old_pass``, ``warp_word``) behind it
-``homog_in_ready`` in       6,920     95 in the    a compare of the row counter against the row
-``ofe_seed``                          block        count, driven to the port as logic, where every
-                                                   output must come from a flip-flop
-==========================  ========  ===========  ================================================
+==========================  ===========  ================================================
+Stage                       Miss (ps)    What it held
+==========================  ===========  ================================================
+flow-SRAM arbiter in        269 alone    a search over eight requests by slack, the
+``ofe_sequencer_flow``                   lanes' write-data assembly and the 256-bit
+                                         select into the SRAM input registers, all in
+                                         one cycle, with the request bookkeeping of each
+                                         lane (``old_pass``, ``warp_word``) behind it
+``homog_in_ready`` in       95 in the    a compare of the row counter against the row
+``ofe_seed``                block        count, driven to the port as logic
+==========================  ===========  ================================================
 
 Because one path missed by far, synthesis aimed the whole clock at what it could reach, and every
-unit came out slow. The placed result followed. A trial that left only these two stages out of
-the synthesis aim placed within it.
+unit came out slow. A trial that left only these two stages out of the synthesis aim placed
+within the aim, so the arbiter was split and the tensor and seed units were reduced. The current
+RTL places with margin, although the synthesis estimate still names ``homog_in_ready`` as its
+latest path.
 
-============================================  ==========  ==========================
-Placed, slow corner, ideal clocks             Full RTL    The two stages left out of
-                                                          the synthesis aim (trial)
-============================================  ==========  ==========================
-setup WNS                                     -363 ps     +7 ps
-setup TNS                                     -697 ns     0
-hold WNS at the fast corner, before the tree  -14 ps      -14 ps
-utilization at placement                      64.4 %      66.1 %
-SLVT share                                    8.8 %       21.0 %
-============================================  ==========  ==========================
+============================================  ===========  ===========  ===========
+Placed, slow corner, ideal clocks             First RTL    Trial        Current RTL
+============================================  ===========  ===========  ===========
+synthesized cells                             165,765      174,738      134,807
+setup WNS                                     -363 ps      +7 ps        +17 ps
+setup TNS                                     -697 ns      0            0
+hold WNS at the fast corner, before the tree  -14 ps       -14 ps       -10 ps
+utilization at placement                      64.4 %       66.1 %       63.8 %
+SLVT share                                    8.8 %        21.0 %       19.0 %
+============================================  ===========  ===========  ===========
 
-These two stages are therefore what holds the block from its aim of -34 ps. Once they are split,
-the rest of the block places within the aim.
+The first two columns were placed in the outline of 390.96 x 195.48 um that the first RTL
+needed, the third in the present one.
 
 Checks
 ------

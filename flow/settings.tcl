@@ -15,9 +15,9 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 
 # floorplan
-# The outline is derived in the floorplan document from the trial synthesis.
-set die_width 390.96
-set die_height 195.48
+# The outline is derived in the floorplan document from the synthesis of the RTL.
+set die_width 372.60
+set die_height 186.30
 set core_margin 2.16
 set macro_halo 2.0
 set north_channel 24.0

@@ -97,6 +97,7 @@ module ofe #(
   logic [11:0] strip_x0;
   logic  [6:0] strip_width;
   logic [12:0] level_rows;
+  logic [12:0] unit_rows;
   logic [15:0] lambda;
   logic  [3:0] reach;
   logic signed [7:0] origin_x;
@@ -113,6 +114,7 @@ module ofe #(
   logic        strip_finished;
   logic        strip_done;
   logic        pass_commit;
+  logic        pass_mini;
   logic [12:0] pass_row;
   logic  [6:0] pass_band_start;
   logic  [5:0] pass_band_slot;
@@ -121,6 +123,7 @@ module ofe #(
   logic [LANES-1:0]        lane_pass_start;
   logic [LANES-1:0]        lane_pixel_valid;
   logic [LANES-1:0]  [6:0] lane_pixel_x;
+  logic [LANES-1:0]        lane_pixel_iteration;
   logic [LANES-1:0] [13:0] lane_row_y;
   logic [LANES-1:0] [12:0] lane_level_rows;
   logic [LANES-1:0]  [6:0] lane_strip_width;
@@ -147,6 +150,7 @@ module ofe #(
   ofe_sequencer #(.LANES(LANES), .COMMIT_LEAD(COMMIT_LEAD)) u_sequencer (
     .clk              (core_clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .cfg_load         (cfg_load),
     .cfg_start        (cfg_start),
     .cfg_width        (cfg_width),
@@ -165,6 +169,7 @@ module ofe #(
     .strip_x0         (strip_x0),
     .strip_width      (strip_width),
     .level_rows       (level_rows),
+    .unit_rows        (unit_rows),
     .lambda           (lambda),
     .reach            (reach),
     .origin_x         (origin_x),
@@ -181,6 +186,7 @@ module ofe #(
     .strip_finished   (strip_finished),
     .strip_done       (strip_done),
     .pass_commit      (pass_commit),
+    .pass_mini        (pass_mini),
     .pass_row         (pass_row),
     .pass_band_start  (pass_band_start),
     .pass_band_slot   (pass_band_slot),
@@ -188,6 +194,7 @@ module ofe #(
     .lane_pass_start  (lane_pass_start),
     .lane_pixel_valid (lane_pixel_valid),
     .lane_pixel_x     (lane_pixel_x),
+    .lane_pixel_iteration (lane_pixel_iteration),
     .lane_row_y       (lane_row_y),
     .lane_level_rows  (lane_level_rows),
     .lane_strip_width (lane_strip_width),
@@ -249,6 +256,7 @@ module ofe #(
   ofe_loader u_loader (
     .clk              (loader_clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .strip_start      (strip_start),
     .strip_level3     (strip_level3),
     .strip_width      (strip_width),
@@ -305,7 +313,7 @@ module ofe #(
     .strip_start  (strip_start && strip_level3),
     .strip_x0     (10'(strip_x0)),
     .strip_width  (strip_width),
-    .strip_rows   (12'(level_rows)),
+    .strip_rows   (12'(unit_rows)),
     .homog_data   (homog_in_data),
     .homog_valid  (homog_in_valid),
     .homog_ready  (homog_ready),
@@ -340,7 +348,7 @@ module ofe #(
     .scan_en        (scan_en),
     .strip_start    (strip_start),
     .strip_width    (strip_width),
-    .level_rows     (12'(level_rows)),
+    .level_rows     (12'(unit_rows)),
     .lambda         (lambda),
     .tbeat_data     (tbeat_data),
     .tbeat_valid    (tbeat_valid),
@@ -374,13 +382,15 @@ module ofe #(
   logic [4:0]       fill_slot;
   logic [159:0]     fill_data;
 
-  ofe_sequencer_fill #(.COMMIT_LEAD(COMMIT_LEAD)) u_fill (
+  ofe_sequencer_fill #(.LANES(LANES), .COMMIT_LEAD(COMMIT_LEAD)) u_fill (
     .clk              (core_clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .strip_start      (strip_start),
     .strip_done       (strip_done),
     .reach            (reach),
     .pass_commit      (pass_commit),
+    .pass_mini        (pass_mini),
     .pass_row         (pass_row),
     .pass_band_start  (pass_band_start),
     .pass_band_slot   (pass_band_slot),
@@ -426,6 +436,7 @@ module ofe #(
   ofe_sequencer_table #(.LANES(LANES), .COMMIT_LEAD(COMMIT_LEAD)) u_table (
     .clk             (core_clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .strip_start     (strip_start),
     .strip_done      (strip_done),
     .level_rows      (level_rows),
@@ -500,16 +511,17 @@ module ofe #(
   ofe_sequencer_flow #(.LANES(LANES), .COMMIT_LEAD(COMMIT_LEAD)) u_flow (
     .clk              (core_clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .strip_start      (strip_start),
     .strip_done       (strip_done),
     .level_rows       (level_rows),
     .strip_width      (strip_width),
     .reach            (reach),
     .pass_commit      (pass_commit),
+    .pass_mini        (pass_mini),
     .pass_row         (pass_row),
     .lane_flow        (lane_flow),
     .lane_old_flow    (lane_old_flow),
-    .lane_upd_valid   (lane_upd_valid),
     .lane_upd_flow    (lane_upd_flow),
     .load_valid       (load_valid),
     .load_row         (load_row),
@@ -548,6 +560,7 @@ module ofe #(
   ofe_flow_writer u_flow_writer (
     .clk              (writer_clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .strip_start      (strip_start),
     .strip_width      (strip_width),
     .level_rows       (level_rows),
@@ -605,7 +618,7 @@ module ofe #(
       .reach           (lane_reach[lane]),
       .rf_base         (lane_rf_base[lane]),
       .pixel_valid     (lane_pixel_valid[lane]),
-      .pixel_iteration (1'b0),
+      .pixel_iteration (lane_pixel_iteration[lane]),
       .pixel_x         (lane_pixel_x[lane]),
       .flow_in         (lane_flow[lane]),
       .rf_row          (lane_rf_row[lane]),
@@ -625,6 +638,6 @@ module ofe #(
 
   logic unused_lane;
 
-  assign unused_lane = ^{lane_upd_x, lane_upd_iteration, strip_x0[11:10], level_rows[12]};
+  assign unused_lane = ^{lane_upd_x, lane_upd_iteration, lane_upd_valid, strip_x0[11:10], level_rows[12]};
 
 endmodule

@@ -3,6 +3,7 @@
 module ofe_flow_writer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         strip_start,
   input  logic   [6:0] strip_width,
@@ -73,9 +74,15 @@ module ofe_flow_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain_data_valid) begin
-      entry[put_index] <= drain_data;
+  // Each entry is written through its own clock gate
+  for (genvar index = 0; index < 2; index++) begin : entries
+    logic entry_clock;
+
+    ofe_clock_gate u_gate (.clk(clk), .enable(drain_data_valid && put_index == index[0]), .scan_en(scan_en),
+                           .gclk(entry_clock));
+
+    always_ff @(posedge entry_clock) begin
+      entry[index] <= drain_data;
     end
   end
 
@@ -100,10 +107,12 @@ module ofe_flow_writer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      flow_out_data <= entry[get_index][64 * beat[1:0] +: 64];
-    end
+  logic out_clock;
+
+  ofe_clock_gate u_out_gate (.clk(clk), .enable(load), .scan_en(scan_en), .gclk(out_clock));
+
+  always_ff @(posedge out_clock) begin
+    flow_out_data <= entry[get_index][64 * beat[1:0] +: 64];
   end
 
   assign strip_drained = rows_drained == level_rows && count == '0 && in_flight == '0

@@ -3,6 +3,7 @@
 module ofe_loader (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   input  logic                strip_start,
   input  logic                strip_level3,
@@ -59,14 +60,14 @@ module ofe_loader (
 );
 
   // Buffer pixel-in behind a registered ready
-  logic [1:0][127:0] pix_entry;
+  logic [1:0][119:0] pix_entry;
   logic        [1:0] pix_count;
   logic              pix_put_index;
   logic              pix_get_index;
   logic              pix_take;
   logic              pix_put;
   logic              pix_open;
-  logic      [127:0] pix_head;
+  logic      [119:0] pix_head;
 
   assign pix_put = pix_in_valid && pix_in_ready;
   assign pix_head = pix_entry[pix_get_index];
@@ -85,13 +86,19 @@ module ofe_loader (
       if (pix_take) begin
         pix_get_index <= !pix_get_index;
       end
-      pix_in_ready <= pix_open && (pix_count + 2'(pix_put) - 2'(pix_take)) <= 2'd1;
+      pix_in_ready <= pix_open && (pix_count + 2'(pix_in_ready) - 2'(pix_take)) <= 2'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pix_put) begin
-      pix_entry[pix_put_index] <= pix_in_data;
+  // Entries are written through their own clock gates; bits 127:120 of a beat are not kept
+  for (genvar entry = 0; entry < 2; entry++) begin : pix_entries
+    logic entry_clock;
+
+    ofe_clock_gate u_gate (.clk(clk), .enable(pix_put && pix_put_index == entry[0]), .scan_en(scan_en),
+                           .gclk(entry_clock));
+
+    always_ff @(posedge entry_clock) begin
+      pix_entry[entry] <= pix_in_data[119:0];
     end
   end
 
@@ -106,12 +113,14 @@ module ofe_loader (
   logic        all_taken;
   logic        unused_pixels;
 
-  assign pairs_total = level_rows + 13'd47;
+  always_ff @(posedge clk) begin
+    pairs_total <= level_rows + 13'd47;
+  end
   assign band_beat = beat_index < 5'd11;
   assign pix_take = pix_count != '0 && (band_beat ? band_ready : tbeat_ready);
   assign tbeat_valid = pix_count != '0 && !band_beat;
-  assign tbeat_data = pix_head[119:0];
-  assign unused_pixels = ^pix_head[127:120];
+  assign tbeat_data = pix_head;
+  assign unused_pixels = ^pix_in_data[127:120];
   assign all_taken = pairs_taken == pairs_total;
 
   // Offer ready from the strip start until the strip's last beat is in the buffer
@@ -127,7 +136,8 @@ module ofe_loader (
     end
   end
 
-  assign pix_open = strip_active && pairs_offered + 13'(pix_put && offer_index == 5'd16) != pairs_total;
+  // Ready counts a beat as taken whenever it was offered, so that it does not wait for the port's valid
+  assign pix_open = strip_active && pairs_offered + 13'(pix_in_ready && offer_index == 5'd16) != pairs_total;
 
   always_ff @(posedge clk) begin
     if (rst || strip_start) begin
@@ -158,10 +168,11 @@ module ofe_loader (
   ofe_loader_band u_band (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .strip_start      (strip_start),
     .passes_filled    (passes_filled),
     .beat_valid       (pix_count != '0 && band_beat),
-    .beat_data        (pix_head[119:0]),
+    .beat_data        (pix_head),
     .beat_first       (beat_index == 5'd0),
     .beat_ready       (band_ready),
     .band_write_valid (band_write_valid),
@@ -206,17 +217,22 @@ module ofe_loader (
       if (cflow_take) begin
         cflow_get_index <= !cflow_get_index;
       end
-      cflow_in_ready <= cflow_open && (cflow_count + 2'(cflow_put) - 2'(cflow_take)) <= 2'd1;
+      cflow_in_ready <= cflow_open && (cflow_count + 2'(cflow_in_ready) - 2'(cflow_take)) <= 2'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cflow_put) begin
-      cflow_entry[cflow_put_index] <= cflow_in_data;
+  for (genvar entry = 0; entry < 2; entry++) begin : cflow_entries
+    logic entry_clock;
+
+    ofe_clock_gate u_gate (.clk(clk), .enable(cflow_put && cflow_put_index == entry[0]), .scan_en(scan_en),
+                           .gclk(entry_clock));
+
+    always_ff @(posedge entry_clock) begin
+      cflow_entry[entry] <= cflow_in_data;
     end
   end
 
-  assign cflow_open = strip_active && !strip_level3 && cflow_rows + 13'(cflow_put && cflow_beat == 4'd15) != level_rows;
+  assign cflow_open = strip_active && !strip_level3 && cflow_rows + 13'(cflow_in_ready && cflow_beat == 4'd15) != level_rows;
 
   // Double the coarser flow: beat b holds coarse columns 2b and 2b + 1, pixels 4b to 4b + 3
   function automatic logic [15:0] double16(input logic [15:0] value);
@@ -279,20 +295,30 @@ module ofe_loader (
     end
   end
 
+  logic seed_take;
+
+  assign seed_take = seed_word_valid && seed_word_ready;
+
   always_ff @(posedge clk) begin
-    if (seed_word_valid && seed_word_ready) begin
+    if (seed_take) begin
       slot_row <= 13'(seed_word_row);
       slot_word <= seed_word_index;
-      slot_data <= seed_word_data;
     end
     if (cflow_take) begin
       slot_row <= cflow_row;
       slot_word <= 3'(cflow_take_beat >> 1);
-      if (slot_half) begin
-        slot_data[255:128] <= upsample(cflow_head);
-      end else begin
-        slot_data[127:0] <= upsample(cflow_head);
-      end
+    end
+  end
+
+  // Each half of the word is written through its own clock gate
+  for (genvar half = 0; half < 2; half++) begin : slot_halves
+    logic half_clock;
+
+    ofe_clock_gate u_gate (.clk(clk), .enable(seed_take || (cflow_take && slot_half == half[0])), .scan_en(scan_en),
+                           .gclk(half_clock));
+
+    always_ff @(posedge half_clock) begin
+      slot_data[128 * half +: 128] <= strip_level3 ? seed_word_data[128 * half +: 128] : upsample(cflow_head);
     end
   end
 
@@ -345,8 +371,32 @@ module ofe_loader (
     end
   end
 
-  assign dx_rounded = round32(centre_flow[15:0]) - 12'(origin_x);
-  assign dy_rounded = round32(centre_flow[31:16]) - 12'(origin_y);
+  // Round, take the origin off and clamp, one step per cycle
+  logic offset_round;
+  logic signed [11:0] dx_whole;
+  logic signed [11:0] dy_whole;
+
+  always_ff @(posedge clk) begin
+    if (rst || strip_start) begin
+      offset_round <= 1'b0;
+    end else begin
+      offset_round <= offset_push;
+    end
+    dx_whole <= round32(centre_flow[15:0]);
+    dy_whole <= round32(centre_flow[31:16]);
+  end
+
+  logic offset_clamp;
+
+  always_ff @(posedge clk) begin
+    if (rst || strip_start) begin
+      offset_clamp <= 1'b0;
+    end else begin
+      offset_clamp <= offset_round;
+    end
+    dx_rounded <= dx_whole - 12'(origin_x);
+    dy_rounded <= dy_whole - 12'(origin_y);
+  end
 
   logic signed [11:0] dx_low;
   logic signed [11:0] dx_high;
@@ -391,19 +441,24 @@ module ofe_loader (
       offset_get_index <= '0;
       offset_count <= '0;
     end else begin
-      if (offset_push) begin
+      if (offset_clamp) begin
         offset_put_index <= offset_put_index + 4'd1;
       end
       if (offset_pop) begin
         offset_get_index <= offset_get_index + 4'd1;
       end
-      offset_count <= offset_count + 5'(offset_push) - 5'(offset_pop);
+      offset_count <= offset_count + 5'(offset_clamp) - 5'(offset_pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (offset_push) begin
-      offset_entry[offset_put_index] <= {push_clamped, push_dyc, push_dxc};
+  for (genvar entry = 0; entry < 16; entry++) begin : offset_entries
+    logic entry_clock;
+
+    ofe_clock_gate u_gate (.clk(clk), .enable(offset_clamp && offset_put_index == 4'(entry)), .scan_en(scan_en),
+                           .gclk(entry_clock));
+
+    always_ff @(posedge entry_clock) begin
+      offset_entry[entry] <= {push_clamped, push_dyc, push_dxc};
     end
   end
 

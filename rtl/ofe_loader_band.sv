@@ -6,6 +6,7 @@ module ofe_loader_band #(
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   input  logic                strip_start,
   input  logic         [12:0] passes_filled,
@@ -84,9 +85,19 @@ module ofe_loader_band #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_store[tail] <= beat_data;
+  // Each entry is written through its own clock gate
+  for (genvar entry = 0; entry < HELD_BEATS; entry++) begin : entries
+    logic write_clock;
+
+    ofe_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (accept && tail == SLOT_BITS'(entry)),
+      .scan_en (scan_en),
+      .gclk    (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      beat_store[entry] <= beat_data;
     end
   end
 
@@ -98,22 +109,39 @@ module ofe_loader_band #(
   logic [2:0][SLOT_BITS-1:0] cursor_slot;
   logic [12:0]      pair_limit;
 
-  assign pair_limit = passes_filled + 13'd40;
+  always_ff @(posedge clk) begin
+    pair_limit <= passes_filled + 13'd40;
+  end
+
+  logic [2:0]  [7:0] cursor_addr;
+  logic [2:0] [29:0] cursor_data;
 
   always_comb begin
-    band_write_valid = '0;
-    band_write_addr = '0;
-    band_write_data = '0;
     for (int cursor = 0; cursor < 3; cursor++) begin
+      logic [119:0] beat;
       cursor_macro[cursor] = cursor_slot40[cursor][2:0];
       cursor_slot[cursor] = cursor_base[cursor] + SLOT_BITS'(cursor_word[cursor] >> 2);
       cursor_ready[cursor] = cursor_busy[cursor] && cursor_word[cursor] < 6'(WORDS)
                              && cursor_pair[cursor] < pair_limit
                              && 4'(cursor_word[cursor] >> 2) < cursor_arrived[cursor];
-      if (cursor_ready[cursor]) begin
-        band_write_valid[cursor_macro[cursor]] = 1'b1;
-        band_write_addr[cursor_macro[cursor]] = 8'(9'(cursor_slot40[cursor][5:3]) * 9'd43 + 9'(cursor_word[cursor]));
-        band_write_data[cursor_macro[cursor]] = beat_store[cursor_slot[cursor]][30 * cursor_word[cursor][1:0] +: 30];
+      cursor_addr[cursor] = 8'(9'(cursor_slot40[cursor][5:3]) * 9'd43 + 9'(cursor_word[cursor]));
+      beat = beat_store[cursor_slot[cursor]];
+      cursor_data[cursor] = beat[30 * cursor_word[cursor][1:0] +: 30];
+    end
+  end
+
+  // Pairs in flight lie in different macros, so each macro takes at most one cursor
+  always_comb begin
+    band_write_valid = '0;
+    band_write_addr = '0;
+    band_write_data = '0;
+    for (int macro = 0; macro < 8; macro++) begin
+      for (int cursor = 0; cursor < 3; cursor++) begin
+        if (cursor_ready[cursor] && cursor_macro[cursor] == 3'(macro)) begin
+          band_write_valid[macro] = 1'b1;
+          band_write_addr[macro] = band_write_addr[macro] | cursor_addr[cursor];
+          band_write_data[macro] = band_write_data[macro] | cursor_data[cursor];
+        end
       end
     end
   end

@@ -6,6 +6,7 @@ module ofe_sequencer #(
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   // Register copy and status
   input  logic                          cfg_load,
@@ -28,6 +29,7 @@ module ofe_sequencer #(
   output logic                   [11:0] strip_x0,
   output logic                    [6:0] strip_width,
   output logic                   [12:0] level_rows,
+  output logic                   [12:0] unit_rows,        // copy for the seed and tensor units
   output logic                   [15:0] lambda,
   output logic                    [3:0] reach,
   output logic signed             [7:0] origin_x,
@@ -48,6 +50,7 @@ module ofe_sequencer #(
 
   // Pass record, valid with pass_commit; the first fill cycle follows COMMIT_LEAD cycles later
   output logic                          pass_commit,
+  output logic                          pass_mini,
   output logic                   [12:0] pass_row,
   output logic                    [6:0] pass_band_start,
   output logic                    [5:0] pass_band_slot,
@@ -57,6 +60,7 @@ module ofe_sequencer #(
   output logic [LANES-1:0]              lane_pass_start,
   output logic [LANES-1:0]              lane_pixel_valid,
   output logic [LANES-1:0]        [6:0] lane_pixel_x,
+  output logic [LANES-1:0]              lane_pixel_iteration,
   output logic [LANES-1:0]       [13:0] lane_row_y,
   output logic [LANES-1:0]       [12:0] lane_level_rows,
   output logic [LANES-1:0]        [6:0] lane_strip_width,
@@ -72,7 +76,11 @@ module ofe_sequencer #(
   input  logic [LANES-1:0]              lane_upd_sat
 );
 
-  localparam int LANE_TAIL = 96;
+  // With two lanes a pass has 128 pixel slots, two per column, and the drain of the last two columns
+  // moves into the first slots of the next pass, so a strip ends with a pass of four slots.
+  localparam bit MERGED = LANES == 2;
+  localparam int LANE_TAIL = MERGED ? 160 : 96;
+  localparam int SLOT_LAST = MERGED ? 127 : 65;
 
   // Cycles from the last commit until every unit is done with the strip's last pass (at r = 14)
   localparam int STRIP_TAIL = 160;
@@ -87,6 +95,13 @@ module ofe_sequencer #(
 
   state_t state;
 
+  // The strip's end is taken a cycle late, so that flow-out's ready does not reach the frame counters
+  logic strip_ended;
+
+  always_ff @(posedge clk) begin
+    strip_ended <= strip_finished;
+  end
+
   // Latch the register copy
   logic [15:0] frame_width;
   logic [15:0] frame_height;
@@ -94,14 +109,19 @@ module ofe_sequencer #(
   logic  [1:0] level;
   logic [12:0] level_width;
 
-  always_ff @(posedge clk) begin
-    if (cfg_load && cfg_start && state == IDLE) begin
-      frame_width <= cfg_width;
-      frame_height <= cfg_height;
-      frame_origin <= cfg_origin;
-      lambda <= cfg_lambda;
-      reach <= (cfg_reach == 4'd15) ? 4'd14 : cfg_reach;
-    end
+  logic config_load;
+  logic config_clock;
+
+  assign config_load = cfg_load && cfg_start && state == IDLE;
+
+  ofe_clock_gate u_config_gate (.clk(clk), .enable(config_load), .scan_en(scan_en), .gclk(config_clock));
+
+  always_ff @(posedge config_clock) begin
+    frame_width <= cfg_width;
+    frame_height <= cfg_height;
+    frame_origin <= cfg_origin;
+    lambda <= cfg_lambda;
+    reach <= (cfg_reach == 4'd15) ? 4'd14 : cfg_reach;
   end
 
   // Step through levels and strips
@@ -112,7 +132,10 @@ module ofe_sequencer #(
 
   assign last_level = level == 2'd0;
   assign x0_next = 13'(strip_x0) + 13'd64;
-  assign last_strip = x0_next >= level_width;
+  // The strip origin changes only on leaving FINISH, which lasts for the strip tail
+  always_ff @(posedge clk) begin
+    last_strip <= x0_next >= level_width;
+  end
   assign strip_rest = level_width - 13'(strip_x0);
 
   logic [12:0] pass_next;
@@ -144,6 +167,7 @@ module ofe_sequencer #(
         SETUP: begin
           level_width <= 13'(frame_width >> level);
           level_rows <= 13'(frame_height >> level);
+          unit_rows <= 13'(frame_height >> level);
           origin_x <= frame_origin[16 * level +: 8];
           origin_y <= frame_origin[16 * level + 8 +: 8];
           strip_level3 <= level == 2'd3;
@@ -151,7 +175,7 @@ module ofe_sequencer #(
         end
         STRIP: begin
           strip_width <= (strip_rest >= 13'd64) ? 7'd64 : 7'(strip_rest);
-          pass_last <= level_rows + 13'd10;
+          pass_last <= level_rows + (MERGED ? 13'd11 : 13'd10);
           strip_start <= 1'b1;
           state <= PASSES;
         end
@@ -161,7 +185,7 @@ module ofe_sequencer #(
           end
         end
         FINISH: begin
-          if (strip_finished && since_commit >= 8'(STRIP_TAIL)) begin
+          if (strip_ended && since_commit >= 8'(STRIP_TAIL)) begin
             strip_done <= 1'b1;
             if (!last_strip) begin
               strip_x0 <= 12'(x0_next);
@@ -183,13 +207,19 @@ module ofe_sequencer #(
   end
 
   // Derive the pass length
-  logic [6:0] pass_cycles;
+  logic [7:0] pass_cycles;
   logic [6:0] fill_columns;
 
   assign fill_columns = 7'd65 + 7'(2 * reach);
-  assign pass_cycles = (reach == 4'd0) ? 7'd66 : fill_columns;
 
-  // Register the readiness of the next pass
+  if (MERGED) begin : two_lanes
+    assign pass_cycles = (reach <= 4'd7) ? 8'd128 : 8'd100 + 8'(4 * reach);
+  end else begin : four_lanes
+    assign pass_cycles = (reach == 4'd0) ? 8'd66 : 8'(fill_columns);
+  end
+
+  // Register the readiness of the next pass. With two lanes a pass may not follow the one before by
+  // 131 or 132 cycles: the last writes of that pass would then leave no slot for the first warp reads.
   logic [12:0] tmpl_need;
   logic [12:0] tens_need;
   logic [12:0] flow_need;
@@ -200,17 +230,21 @@ module ofe_sequencer #(
   logic        offset_ready;
   logic        gap_ready;
 
-  assign tmpl_need = (pass_next + 13'd1 < level_rows) ? pass_next + 13'd1 : level_rows;
+  // Needs are registered; the readiness flags then trail a commit by two cycles, well inside a pass
+  always_ff @(posedge clk) begin
+    tmpl_need <= (pass_next + 13'd1 < level_rows) ? pass_next + 13'd1 : level_rows;
+    tens_need <= (pass_next < 13'd2) ? 13'd0 : ((pass_next - 13'd1 < level_rows) ? pass_next - 13'd1 : level_rows);
+  end
+
   assign flow_need = tmpl_need;
-  assign tens_need = (pass_next < 13'd2) ? 13'd0 : ((pass_next - 13'd1 < level_rows) ? pass_next - 13'd1 : level_rows);
 
   always_ff @(posedge clk) begin
-    band_ready <= band_pairs_done >= pass_next + 13'd37;
+    band_ready <= band_pairs_done >= pass_next + 13'd37 || pass_next + 13'd37 > level_rows + 13'd47;
     tmpl_ready <= tmpl_rows_done >= tmpl_need;
     tens_ready <= tens_rows_done >= tens_need;
     flow_ready <= flow_rows_loaded >= flow_need;
     offset_ready <= offset_valid || pass_next >= level_rows;
-    gap_ready <= 9'(since_commit) + 9'd1 >= 9'(pass_cycles);
+    gap_ready <= 9'(since_commit) + 9'd1 >= 9'(pass_cycles) && !(MERGED && (since_commit == 8'd130 || since_commit == 8'd131));
   end
 
   // Commit the next pass
@@ -228,27 +262,33 @@ module ofe_sequencer #(
   logic signed  [4:0] pass_dyc;
   logic               pass_clamped;
 
-  logic strip_settle;
+  logic [1:0] strip_settle;
+  logic pass_inside;
 
+  // Commits are at least a pass apart and never in the three cycles after a strip start, so these
+  // registered values are current whenever a commit can happen.
   always_ff @(posedge clk) begin
-    strip_settle <= strip_start;
+    strip_settle <= {strip_settle[0], strip_start};
+    pass_inside <= pass_next < level_rows;
   end
 
-  assign commit = state == PASSES && !strip_start && !strip_settle && !pass_commit && band_ready && tmpl_ready && tens_ready && flow_ready
+  assign commit = state == PASSES && !strip_start && strip_settle == '0 && !pass_commit && band_ready && tmpl_ready && tens_ready && flow_ready
                   && offset_ready && gap_ready;
-  assign offset_pop = commit && pass_next < level_rows;
-  assign commit_dxc = (pass_next < level_rows) ? offset_dxc : held_dxc;
-  assign commit_dyc = (pass_next < level_rows) ? offset_dyc : held_dyc;
-  assign commit_clamped = (pass_next < level_rows) ? offset_clamped : held_clamped;
+  assign offset_pop = commit && pass_inside;
+  assign commit_dxc = pass_inside ? offset_dxc : held_dxc;
+  assign commit_dyc = pass_inside ? offset_dyc : held_dyc;
+  assign commit_clamped = pass_inside ? offset_clamped : held_clamped;
   assign slot_sum = 7'(row_slot) + 7'd10 + 7'(commit_dyc);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_commit <= 1'b0;
+      pass_mini <= 1'b0;
       since_commit <= '1;
       rf_base_next <= '0;
     end else begin
       pass_commit <= commit;
+      pass_mini <= commit && MERGED && pass_next == pass_last;
       if (commit) begin
         since_commit <= 8'd1;
         rf_base_next <= rf_base_next + 5'(fill_columns);
@@ -292,6 +332,7 @@ module ofe_sequencer #(
   logic [12:0] slot_dy;
   logic  [4:0] slot_rf_base;
   logic  [7:0] lane_tail;
+  logic        slot_mini;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -301,6 +342,7 @@ module ofe_sequencer #(
     end else begin
       if (pass_commit) begin
         slot_armed <= 1'b1;
+        slot_mini <= pass_mini;
         slot_wait <= 7'(COMMIT_LEAD - 1) + 7'(2 * reach);
         lane_tail <= 8'(COMMIT_LEAD + LANE_TAIL) + 8'(2 * reach);
       end else begin
@@ -317,53 +359,91 @@ module ofe_sequencer #(
         slot_x <= '0;
       end else if (slot_active) begin
         slot_x <= slot_x + 7'd1;
-        if (slot_x == 7'd65) begin
+        if (slot_x == 7'(SLOT_LAST) || (slot_mini && slot_x == 7'd3)) begin
           slot_active <= 1'b0;
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pass_commit) begin
-      slot_row <= pass_row;
-      slot_dx <= 13'(pass_dxc) + 13'(origin_x);
-      slot_dy <= 13'(pass_dyc) + 13'(origin_y);
-      slot_rf_base <= pass_rf_base;
-    end
+  logic slot_clock;
+
+  ofe_clock_gate u_slot_gate (.clk(clk), .enable(pass_commit), .scan_en(scan_en), .gclk(slot_clock));
+
+  always_ff @(posedge slot_clock) begin
+    slot_row <= pass_row;
+    slot_dx <= 13'(pass_dxc) + 13'(origin_x);
+    slot_dy <= 13'(pass_dyc) + 13'(origin_y);
+    slot_rf_base <= pass_rf_base;
   end
 
-  // Drive each lane from its own copy of the slot controls, so that no register fans out to all lanes
+  // Pass parameters, held from the first slot until the next pass loads them
   logic slot_first;
 
   assign slot_first = slot_armed && slot_wait == 7'd0 && !pass_commit;
 
-  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        lane_pixel_valid[lane] <= 1'b0;
-        lane_pass_start[lane] <= 1'b0;
-        lane_enable[lane] <= 1'b1;
-      end else begin
-        lane_pixel_valid[lane] <= slot_first || (slot_active && slot_x != 7'd65);
-        lane_pass_start[lane] <= slot_first;
-        lane_enable[lane] <= lane_tail != '0 || slot_armed || slot_active;
-      end
-    end
+  logic [12:0] lane_row;
+  logic [12:0] lane_dx_value;
+  logic [12:0] lane_dy_value;
+  logic  [4:0] lane_base;
 
-    always_ff @(posedge clk) begin
-      lane_pixel_x[lane] <= slot_first ? 7'd0 : slot_x + 7'd1;
-      if (slot_first) begin
-        lane_row_y[lane] <= 14'(slot_row) - 14'(3 * lane);
-        lane_level_rows[lane] <= level_rows;
-        lane_strip_width[lane] <= strip_width;
-        lane_strip_x0[lane] <= strip_x0;
-        lane_dx[lane] <= slot_dx;
-        lane_dy[lane] <= slot_dy;
-        lane_reach[lane] <= reach;
-        lane_rf_base[lane] <= slot_rf_base;
-      end
+  logic lane_clock;
+
+  ofe_clock_gate u_lane_gate (.clk(clk), .enable(slot_first), .scan_en(scan_en), .gclk(lane_clock));
+
+  always_ff @(posedge lane_clock) begin
+    lane_row <= slot_row;
+    lane_dx_value <= slot_dx;
+    lane_dy_value <= slot_dy;
+    lane_base <= slot_rf_base;
+  end
+
+  // Slots of role 0 (lanes 0 and 1) and, two cycles later, role 1 (lanes 2 and 3)
+  logic [2:0] role_valid;
+  logic [2:0] role_start;
+  logic [2:0] [6:0] role_x;
+  logic       role_iteration;
+  logic       lanes_on;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      role_valid <= '0;
+      role_start <= '0;
+      lanes_on <= 1'b1;
+    end else begin
+      role_valid <= {role_valid[1:0], slot_first || (slot_active && slot_x != 7'(SLOT_LAST)
+                                                                  && !(slot_mini && slot_x == 7'd3))};
+      role_start <= {role_start[1:0], slot_first};
+      lanes_on <= lane_tail != '0 || slot_armed || slot_active;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (MERGED) begin
+      role_x <= {role_x[1:0], slot_first ? 7'd0 : 7'((slot_x + 7'd1) >> 1)};
+      role_iteration <= !slot_first && !slot_x[0];
+    end else begin
+      role_x <= {role_x[1:0], slot_first ? 7'd0 : slot_x + 7'd1};
+      role_iteration <= 1'b0;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    localparam int STAGE = (lane >= 2 && !MERGED) ? 2 : 0;
+
+    assign lane_pixel_valid[lane] = role_valid[STAGE];
+    assign lane_pass_start[lane] = role_start[STAGE];
+    assign lane_pixel_x[lane] = role_x[STAGE];
+    assign lane_pixel_iteration[lane] = role_iteration;
+    assign lane_row_y[lane] = 14'(lane_row) - 14'(3 * lane);
+    assign lane_level_rows[lane] = level_rows;
+    assign lane_strip_width[lane] = strip_width;
+    assign lane_strip_x0[lane] = strip_x0;
+    assign lane_dx[lane] = lane_dx_value;
+    assign lane_dy[lane] = lane_dy_value;
+    assign lane_reach[lane] = reach;
+    assign lane_rf_base[lane] = lane_base;
+    assign lane_enable[lane] = lanes_on;
   end
 
   // Count events of the running frame and publish them when it completes
@@ -391,12 +471,12 @@ module ofe_sequencer #(
   always_ff @(posedge clk) begin
     reach_events <= reach_count;
     sat_events <= sat_count;
-    offset_event <= pass_commit && pass_clamped;
+    offset_event <= pass_commit && pass_clamped && !pass_mini;
   end
 
   assign reach_sum = 17'(frame_reach) + 17'(reach_events);
   assign sat_sum = 17'(frame_sat) + 17'(sat_events);
-  assign frame_end = state == FINISH && strip_finished && since_commit >= 8'(STRIP_TAIL) && last_strip && last_level;
+  assign frame_end = state == FINISH && strip_ended && since_commit >= 8'(STRIP_TAIL) && last_strip && last_level;
 
   always_ff @(posedge clk) begin
     if (rst || (cfg_load && cfg_start && state == IDLE)) begin

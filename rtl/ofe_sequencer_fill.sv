@@ -1,22 +1,25 @@
 // Register-file fill from the band SRAMs
 
 module ofe_sequencer_fill #(
+  parameter int LANES = 4,
   parameter int COMMIT_LEAD = 16
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
 
   input  logic                strip_start,
   input  logic                strip_done,
   input  logic          [3:0] reach,
   input  logic                pass_commit,
+  input  logic                pass_mini,
   input  logic         [12:0] pass_row,
   input  logic          [6:0] pass_band_start,
   input  logic          [5:0] pass_band_slot,
   input  logic          [4:0] pass_rf_base,
   output logic         [12:0] passes_filled,
 
-  // Band writes from the loader, taken in the slots the fill leaves free
+  // Band writes from the loader, taken in the cycles the fill leaves free
   input  logic          [7:0] band_write_valid,
   input  logic     [7:0][7:0] band_write_addr,
   input  logic    [7:0][29:0] band_write_data,
@@ -35,9 +38,6 @@ module ofe_sequencer_fill #(
   output logic        [159:0] fill_data
 );
 
-  localparam int DEPTH = 3;
-  localparam int FETCH_DECIDE = 5;
-
   // Divide by 3 below 128
   function automatic logic [6:0] third(input logic [6:0] value);
     logic [12:0] scaled;
@@ -45,262 +45,347 @@ module ofe_sequencer_fill #(
     return 7'(scaled >> 7);
   endfunction
 
-  function automatic logic [1:0] modulo3(input logic [6:0] value);
-    return 2'(value - 7'd3 * third(value));
-  endfunction
-
   logic [6:0] columns;
 
   assign columns = 7'd65 + 7'(2 * reach);
 
-  // Keep two pass records by row parity
-  logic  [1:0]       record_valid;
-  logic  [1:0][12:0] record_row;
-  logic  [1:0] [7:0] record_age;
-  logic  [1:0] [5:0] record_word;
-  logic  [1:0] [1:0] record_phase;
-  logic  [1:0] [4:0] record_words;
-  logic  [1:0] [2:0] record_block;
-  logic  [1:0] [2:0] record_rotate;
-  logic  [1:0] [4:0] record_rf_base;
-  logic        [6:0] commit_word;
-  logic        [1:0] commit_phase;
+  // Pass records by row parity. Column n of a pass is filled in the cycle in which its count is n.
+  logic       [1:0] record_valid;
+  logic [1:0][12:0] record_row;
+  logic [1:0] [8:0] record_column;
+  logic [1:0] [5:0] record_word;
+  logic [1:0] [1:0] record_phase;
+  logic [1:0] [4:0] record_last_group;
+  logic [1:0] [2:0] record_block;
+  logic [1:0] [2:0] record_rotate;
+  logic [1:0] [4:0] record_rf_base;
+  logic       [6:0] commit_word;
+  logic       [1:0] commit_phase;
 
   assign commit_word = third(pass_band_start);
   assign commit_phase = 2'(pass_band_start - 7'd3 * commit_word);
 
+  // The four-slot pass that ends a strip with two lanes has no columns
+  logic fill_commit;
+
+  assign fill_commit = pass_commit && !pass_mini;
+
   always_ff @(posedge clk) begin
     if (rst || strip_start || strip_done) begin
       record_valid <= '0;
-    end else if (pass_commit) begin
+    end else if (fill_commit) begin
       record_valid[pass_row[0]] <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int parity = 0; parity < 2; parity++) begin
-      if (pass_commit && pass_row[0] == parity[0]) begin
+      if (fill_commit && pass_row[0] == parity[0]) begin
         record_row[parity] <= pass_row;
-        record_age[parity] <= 8'd1;
+        record_column[parity] <= 9'd1 - 9'(COMMIT_LEAD);
         record_word[parity] <= 6'(commit_word);
         record_phase[parity] <= commit_phase;
-        record_words[parity] <= 5'(third(7'(commit_phase) + columns - 7'd1) + 7'd1);
         record_block[parity] <= 3'(pass_band_slot >> 3);
         record_rotate[parity] <= pass_band_slot[2:0];
         record_rf_base[parity] <= pass_rf_base;
-      end else if (record_age[parity] != '1) begin
-        record_age[parity] <= record_age[parity] + 8'd1;
+      end else if (record_column[parity] != 9'd255) begin
+        record_column[parity] <= record_column[parity] + 9'd1;
       end
     end
   end
 
-  // Place each record relative to its first fill cycle
-  logic signed [9:0] record_rel [2];
-
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int parity = 0; parity < 2; parity++) begin
-      record_rel[parity] = 10'(record_age[parity]) - 10'(COMMIT_LEAD);
+      record_last_group[parity] <= 5'(third(7'(record_phase[parity]) + columns - 7'd1));
     end
   end
 
-  // Column selection: column n is chosen at f0 + n - 1 and written into the file at f0 + n.
-  // The same walk runs 3 cycles early to free FIFO entries for reads that land when the entry is popped.
-  logic              select_on;
-  logic              select_side;
-  logic        [6:0] select_column;
-  logic        [1:0] select_position;
-  logic              select_pop;
-  logic              early_pop;
+  // Column n of a pass is filled at f0 + n with four lanes. With two lanes, which read a column over two
+  // cycles per pixel, the fill slows to every other cycle from column 62 - 2r on, so that it never
+  // overwrites a column that a lane still reads: column n at f0 + max(n, 2n + 2r - 61).
+  localparam bit MERGED = LANES == 2;
+
+  logic [6:0] bend;
+
+  assign bend = 7'd62 - 7'(2 * reach);
+
+  // Column stream, looked at four cycles ahead and carried to the fill cycle. The column is assembled
+  // a cycle before its fill, into a register that drives the register file.
+  typedef struct packed {
+    logic       on;
+    logic       parity;
+    logic [6:0] index;
+    logic [1:0] position;
+    logic [4:0] group;
+    logic       last;
+  } column_t;
+
+  column_t ahead;
 
   always_comb begin
-    logic signed [9:0] step;
-    logic        [1:0] position;
-
-    select_side = record_valid[1] && record_rel[1] >= -10'sd1 && record_rel[1] <= signed'(10'(columns)) - 10'sd2;
-    step = record_rel[select_side] + 10'sd1;
-    select_on = record_valid[select_side] && step >= 0 && step < 10'(columns);
-    select_column = 7'(step);
-    select_position = modulo3(7'(record_phase[select_side]) + select_column);
-    select_pop = select_on && (select_position == 2'd2 || select_column == columns - 7'd1);
-
-    early_pop = 1'b0;
+    ahead = '0;
     for (int parity = 0; parity < 2; parity++) begin
-      step = record_rel[parity] + 10'sd4;
-      position = modulo3(7'(record_phase[parity]) + 7'(step));
-      if (record_valid[parity] && step >= 0 && step < 10'(columns)) begin
-        early_pop = position == 2'd2 || 7'(step) == columns - 7'd1;
+      logic signed [9:0] time_next;
+      logic signed [9:0] index;
+      logic              present;
+      time_next = 10'($signed(record_column[parity])) + 10'sd5;
+      index = time_next;
+      present = 1'b1;
+      if (MERGED && time_next >= 10'(bend)) begin
+        index = 10'(bend) + ((time_next - 10'(bend)) >>> 1);
+        present = time_next[0] != bend[0];
+      end
+      if (record_valid[parity] && present && index >= 0 && index < 10'(columns)) begin
+        ahead.on = 1'b1;
+        ahead.parity = parity[0];
+        ahead.index = 7'(index);
       end
     end
+    if (ahead.index == 7'd0) begin
+      ahead.position = record_phase[ahead.parity];
+      ahead.group = '0;
+    end else if (last_position == 2'd2) begin
+      ahead.position = 2'd0;
+      ahead.group = last_group + 5'd1;
+    end else begin
+      ahead.position = last_position + 2'd1;
+      ahead.group = last_group;
+    end
+    ahead.last = ahead.group == record_last_group[ahead.parity];
   end
 
-  // Streams: macro m feeds window rows w and w + 8 with w = (m - rotate) mod 8.
-  logic [7:0][1:0]        fetch_request;
-  logic [7:0][1:0]  [7:0] fetch_slack;
-  logic [7:0][1:0]  [7:0] fetch_addr;
-  logic [7:0][1:0]        fetch_grant;
-  logic [7:0][1:0] [29:0] stream_head;
-  logic [7:0]       [2:0] return_valid;
-  logic [7:0]       [2:0] return_half;
+  column_t    look;
+  column_t    soon;
+  logic [1:0] last_position;
+  logic [4:0] last_group;
 
-  for (genvar macro = 0; macro < 8; macro++) begin : macros
+  // Position and group of the last column generated, for the next one
+  always_ff @(posedge clk) begin
+    if (ahead.on) begin
+      last_position <= ahead.position;
+      last_group <= ahead.group;
+    end
+  end
+
+  column_t near;
+  column_t next_column;
+
+  always_ff @(posedge clk) begin
+    if (rst || strip_start) begin
+      look <= '0;
+      soon <= '0;
+      near <= '0;
+      next_column <= '0;
+    end else begin
+      look <= ahead;
+      soon <= look;
+      near <= soon;
+      next_column <= near;
+    end
+  end
+
+  logic first_of_group;
+
+  assign first_of_group = soon.on && (soon.position == 2'd0 || soon.index == 7'd0);
+
+  // Band reads: every macro reads the words of one group at a time, half 0 (window rows 0 to 7) then
+  // half 1, in two banks by group parity. A group may be read once the group before it is four cycles
+  // from its first column, and must be read three cycles before its own.
+  logic       [1:0] read_pending;
+  logic             read_parity;
+  logic       [4:0] read_group;
+  logic             read_half;
+  logic             read_bank;
+  logic             read_now;
+  logic             read_late;
+  logic             commit_seen;
+  logic             commit_parity;
+
+  // Reads of a pass start two cycles after its commit, once its fields are registered
+  always_ff @(posedge clk) begin
+    if (rst || strip_start) begin
+      commit_seen <= 1'b0;
+    end else begin
+      commit_seen <= fill_commit;
+    end
+    commit_parity <= pass_row[0];
+  end
+
+  // The read of the next cycle is decided now, against the column four cycles after it
+  logic       [1:0] next_pending;
+  logic             next_parity;
+  logic       [4:0] next_group;
+  logic             next_half;
+  logic             next_bank;
+  logic             next_read;
+  logic             next_late;
+  logic             next_open;
+
+  always_comb begin
+    logic last;
+    last = read_group == record_last_group[read_parity];
+    next_parity = read_parity;
+    next_group = read_group;
+    next_half = read_half;
+    next_bank = read_bank;
+    next_pending = read_pending;
+    if (read_now) begin
+      next_half = !read_half;
+      if (read_half) begin
+        next_bank = !read_bank;
+        next_group = last ? 5'd0 : read_group + 5'd1;
+        next_parity = last ? !read_parity : read_parity;
+        if (last) begin
+          next_pending[read_parity] = 1'b0;
+        end
+      end
+    end
+    if (commit_seen) begin
+      next_pending[commit_parity] = 1'b1;
+    end
+    if (ahead.on && ahead.parity == next_parity) begin
+      next_open = next_group <= ahead.group + 5'd1;
+    end else begin
+      next_open = next_group == '0 && (!ahead.on || ahead.last);
+    end
+    next_read = next_pending[next_parity] && next_open;
+    next_late = look.on && (look.position == 2'd0 || look.index == 7'd0) && look.parity == next_parity
+                && look.group == next_group;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || strip_start) begin
+      read_pending <= '0;
+      read_parity <= 1'b0;
+      read_group <= '0;
+      read_half <= 1'b0;
+      read_bank <= 1'b0;
+      read_now <= 1'b0;
+    end else begin
+      read_pending <= next_pending;
+      read_parity <= next_parity;
+      read_group <= next_group;
+      read_half <= next_half;
+      read_bank <= next_bank;
+      read_now <= next_read;
+    end
+    read_late <= next_late;
+  end
+
+  // Macro m holds window rows w and w + 8 with w = (m - rotate) mod 8, in block (slot / 8 + half +
+  // (m < rotate)) mod 5 of 43 words.
+  logic [7:0] [7:0] read_addr;
+
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 8; macro++) begin
+      logic [2:0] block;
+      block = record_block[next_parity] + 3'(next_half) + 3'(macro < record_rotate[next_parity]);
+      if (block >= 3'd5) begin
+        block = block - 3'd5;
+      end
+      read_addr[macro] <= 8'(9'(block) * 9'd43 + 9'(record_word[next_parity]) + 9'(next_group));
+    end
+  end
+
+  always_comb begin
+    for (int macro = 0; macro < 8; macro++) begin
+      band_write_ready[macro] = !read_now && band_write_valid[macro];
+      band_sram_ce[macro] = read_now || band_write_valid[macro];
+      band_sram_we[macro] = !read_now;
+      band_sram_addr[macro] = read_now ? read_addr[macro] : band_write_addr[macro];
+      band_sram_wdata[macro] = {2'b00, band_write_data[macro]};
+    end
+  end
+
+  // Returning words load the bank of their group; a late read gives the first column straight from the
+  // macro output
+  logic [1:0] return_valid;
+  logic [1:0] return_half;
+  logic [1:0] return_bank;
+  logic [1:0] return_late;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_valid <= '0;
+    end else begin
+      return_valid <= {return_valid[0], read_now};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_half <= {return_half[0], read_half};
+    return_bank <= {return_bank[0], read_bank};
+    return_late <= {return_late[0], read_late};
+  end
+
+  logic [1:0][1:0][7:0][29:0] bank_word;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : banks
     for (genvar half = 0; half < 2; half++) begin : halves
-      logic [12:0]       fetch_pass;
-      logic  [4:0]       fetch_word;
-      logic              fetch_present;
-      logic signed [9:0] fetch_rel;
-      logic signed [9:0] fetch_deadline;
-      logic  [2:0]       fetch_block;
-      logic  [8:0]       fetch_base;
-      logic  [1:0]       level;
-      logic  [1:0]       put_index;
-      logic  [1:0]       get_index;
-      logic  [1:0]       count;
-      logic [29:0]       entry [DEPTH];
-      logic              put;
+      logic load;
+      logic word_clock;
 
-      always_comb begin
-        fetch_present = record_valid[fetch_pass[0]] && record_row[fetch_pass[0]] == fetch_pass;
-        fetch_rel = record_rel[fetch_pass[0]];
-        if (fetch_word == 5'd0) begin
-          fetch_deadline = -10'(FETCH_DECIDE);
-        end else begin
-          fetch_deadline = 10'(7'd3 * 7'(fetch_word)) - 10'(record_phase[fetch_pass[0]]) - 10'(FETCH_DECIDE);
-        end
-        fetch_block = record_block[fetch_pass[0]] + 3'(half) + 3'(macro < record_rotate[fetch_pass[0]]);
-        if (fetch_block >= 3'd5) begin
-          fetch_block = fetch_block - 3'd5;
-        end
-        fetch_base = 9'(fetch_block) * 9'd43;
-        fetch_request[macro][half] = fetch_present && (level < 2'(DEPTH) || (early_pop && level == 2'(DEPTH)));
-        fetch_slack[macro][half] = (fetch_rel >= fetch_deadline) ? 8'd0 : 8'(fetch_deadline - fetch_rel);
-        fetch_addr[macro][half] = 8'(fetch_base + 9'(record_word[fetch_pass[0]]) + 9'(fetch_word));
-      end
+      assign load = return_valid[1] && return_bank[1] == bank[0] && return_half[1] == half[0];
 
-      always_ff @(posedge clk) begin
-        if (rst || strip_start) begin
-          fetch_pass <= '0;
-          fetch_word <= '0;
-        end else if (fetch_grant[macro][half]) begin
-          if (fetch_word == record_words[fetch_pass[0]] - 5'd1) begin
-            fetch_pass <= fetch_pass + 13'd1;
-            fetch_word <= '0;
-          end else begin
-            fetch_word <= fetch_word + 5'd1;
-          end
+      ofe_clock_gate u_gate (.clk(clk), .enable(load), .scan_en(scan_en), .gclk(word_clock));
+
+      always_ff @(posedge word_clock) begin
+        for (int macro = 0; macro < 8; macro++) begin
+          bank_word[bank][half][macro] <= band_sram_rdata[macro][29:0];
         end
       end
-
-      // Count words fetched and not popped by the early walk
-      always_ff @(posedge clk) begin
-        if (rst || strip_start) begin
-          level <= '0;
-        end else begin
-          level <= level + 2'(fetch_grant[macro][half]) - 2'(early_pop);
-        end
-      end
-
-      // Queue the returning words
-      assign put = return_valid[macro][2] && return_half[macro][2] == half[0];
-
-      always_ff @(posedge clk) begin
-        if (rst || strip_start) begin
-          put_index <= '0;
-          get_index <= '0;
-          count <= '0;
-        end else begin
-          if (put) begin
-            put_index <= (put_index == 2'(DEPTH - 1)) ? 2'd0 : put_index + 2'd1;
-          end
-          if (select_pop) begin
-            get_index <= (get_index == 2'(DEPTH - 1)) ? 2'd0 : get_index + 2'd1;
-          end
-          count <= count + 2'(put) - 2'(select_pop);
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (put) begin
-          entry[put_index] <= band_sram_rdata[macro][29:0];
-        end
-      end
-
-      assign stream_head[macro][half] = entry[get_index];
-
-      // Check the read deadline
-      always_ff @(posedge clk) begin
-        if (!rst) begin
-          assert (!(fetch_present && fetch_rel > fetch_deadline && level < 2'(DEPTH)));
-        end
-      end
-      // Check that each column finds its word
-      always_ff @(posedge clk) begin
-        if (!rst) begin
-          assert (!(select_on && count == 2'd0));
-        end
-      end
-      // Check for overflow
-      always_ff @(posedge clk) begin
-        if (!rst) begin
-          assert (!(put && count == 2'(DEPTH) && !select_pop));
-        end
-      end
-    end
-
-    // One macro slot: the stream with the earlier deadline, else a band write
-    logic take_half;
-
-    always_comb begin
-      fetch_grant[macro] = '0;
-      band_write_ready[macro] = 1'b0;
-      take_half = fetch_request[macro][1] && (!fetch_request[macro][0]
-                  || fetch_slack[macro][1] < fetch_slack[macro][0]);
-      if (fetch_request[macro][0] || fetch_request[macro][1]) begin
-        fetch_grant[macro][take_half] = 1'b1;
-      end else begin
-        band_write_ready[macro] = band_write_valid[macro];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        band_sram_ce[macro] <= 1'b0;
-        return_valid[macro] <= '0;
-      end else begin
-        band_sram_ce[macro] <= |fetch_request[macro] || band_write_valid[macro];
-        return_valid[macro] <= {return_valid[macro][1:0], |fetch_request[macro]};
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      band_sram_we[macro] <= !(|fetch_request[macro]);
-      band_sram_addr[macro] <= (|fetch_request[macro]) ? fetch_addr[macro][take_half] : band_write_addr[macro];
-      band_sram_wdata[macro] <= {2'b00, band_write_data[macro]};
-      return_half[macro] <= {return_half[macro][1:0], take_half};
     end
   end
 
-  // Column assembly: window row w from stream (w + rotate) mod 8, half w / 8
-  logic [2:0] select_rotate;
+  // Column assembly: window row w from macro (w + rotate) mod 8, half w / 8
+  logic             column_bank;
+  logic [1:0] [7:0][9:0] column_value;
+  logic       [2:0] column_rotate;
 
-  assign select_rotate = record_rotate[select_side];
+  logic group_bank;
+
+  always_ff @(posedge clk) begin
+    if (rst || strip_start) begin
+      group_bank <= 1'b0;
+      column_bank <= 1'b0;
+    end else if (near.on && (near.position == 2'd0 || near.index == 7'd0)) begin
+      column_bank <= group_bank;
+      group_bank <= !group_bank;
+    end
+  end
+
+  assign column_rotate = record_rotate[next_column.parity];
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      for (int macro = 0; macro < 8; macro++) begin
+        logic [29:0] word;
+        if (return_valid[1] && return_late[1] && return_half[1] == half[0]) begin
+          word = band_sram_rdata[macro][29:0];
+        end else begin
+          word = bank_word[column_bank][half][macro];
+        end
+        column_value[half][macro] = word[10 * next_column.position +: 10];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 16; row++) begin
+      fill_data[10 * row +: 10] <= column_value[row / 8][3'(row) + column_rotate];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_valid <= 1'b0;
     end else begin
-      fill_valid <= select_on;
+      fill_valid <= next_column.on;
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_slot <= record_rf_base[select_side] + 5'(select_column);
-    for (int row = 0; row < 16; row++) begin
-      case (select_position)
-        2'd0: fill_data[10 * row +: 10] <= stream_head[3'(row) + select_rotate][row / 8][9:0];
-        2'd1: fill_data[10 * row +: 10] <= stream_head[3'(row) + select_rotate][row / 8][19:10];
-        default: fill_data[10 * row +: 10] <= stream_head[3'(row) + select_rotate][row / 8][29:20];
-      endcase
-    end
+    fill_slot <= record_rf_base[next_column.parity] + 5'(next_column.index);
   end
 
   // Count filled passes; band pair j may be written once j < passes_filled + 40
@@ -308,12 +393,21 @@ module ofe_sequencer_fill #(
     if (rst || strip_start) begin
       passes_filled <= '0;
     end else begin
-      for (int parity = 0; parity < 2; parity++) begin
-        if (record_valid[parity] && record_rel[parity] == 10'(columns)) begin
-          passes_filled <= record_row[parity] + 13'd1;
-        end
+      if (next_column.on && next_column.index == columns - 7'd1) begin
+        passes_filled <= record_row[next_column.parity] + 13'd1;
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // Check that every group is read in time: two cycles before its first column it is read or reading
+  always_ff @(posedge clk) begin
+    if (!rst && first_of_group) begin
+      assert ((read_parity != soon.parity && !read_pending[soon.parity])
+              || (read_parity == soon.parity && (read_group > soon.group || (read_group == soon.group && read_half && read_now))))
+        else $error("fill: band words of pass parity %0d group %0d late", soon.parity, soon.group);
+    end
+  end
+`endif
 
 endmodule

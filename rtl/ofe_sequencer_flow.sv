@@ -6,6 +6,7 @@ module ofe_sequencer_flow #(
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   input  logic                          strip_start,
   input  logic                          strip_done,
@@ -14,11 +15,11 @@ module ofe_sequencer_flow #(
   input  logic                    [3:0] reach,
   input  logic                          pass_commit,
   input  logic                   [12:0] pass_row,
+  input  logic                          pass_mini,
 
   // Lanes
   output logic [LANES-1:0]       [31:0] lane_flow,
   output logic [LANES-1:0]       [31:0] lane_old_flow,
-  input  logic [LANES-1:0]              lane_upd_valid,
   input  logic [LANES-1:0]       [31:0] lane_upd_flow,
 
   // Initial flow from the loader
@@ -45,15 +46,32 @@ module ofe_sequencer_flow #(
   input  logic              [1:0][255:0] flow_sram_rdata
 );
 
-  // Keep two pass records by row parity, aged from the commit
-  logic  [1:0]       record_valid;
-  logic  [1:0][12:0] record_row;
-  logic  [1:0] [7:0] record_age;
-  logic        [7:0] pixel_lead;
-  logic        [2:0] last_word;
+  // Stream s (iteration s + 1) of record p uses macro (p + s) mod 2 in role s / 2. With four lanes a
+  // role is a lane pair, and lanes 2 and 3 take their slots two cycles after lanes 0 and 1. With two
+  // lanes a role is an iteration: slots alternate between them, a pixel every two cycles, and the last
+  // two columns of a row complete in the first slots of the next pass.
+  localparam bit MERGED = LANES == 2;
+  localparam int SKEW = MERGED ? 1 : 2;
+  localparam int SPACE = MERGED ? 2 : 1;
+  localparam int PERIOD = 8 * SPACE;
+  localparam int SHIFT = MERGED ? 4 : 3;
+  localparam int OLD_FIRST = MERGED ? 12 : 11;
+  localparam int OLD_LAST = MERGED ? 14 : 12;
+  localparam int WRITE_FIRST = MERGED ? 33 : 24;
+  localparam int DRAIN_WRITE = 17;
 
-  assign pixel_lead = 8'(COMMIT_LEAD + 1) + 8'(2 * reach);
+  logic [2:0] last_word;
+
   assign last_word = 3'((strip_width - 7'd1) >> 3);
+
+  // Pass records by row parity, counted from the first pixel slot of role 0
+  logic       [1:0] record_valid;
+  logic [1:0][12:0] record_row;
+  logic [1:0] [8:0] record_q;
+  logic       [1:0] record_mini;
+  logic       [8:0] q_start;
+
+  assign q_start = 9'd1 - 9'(COMMIT_LEAD + 1) - 9'(2 * reach);
 
   always_ff @(posedge clk) begin
     if (rst || strip_start || strip_done) begin
@@ -67,23 +85,498 @@ module ofe_sequencer_flow #(
     for (int parity = 0; parity < 2; parity++) begin
       if (pass_commit && pass_row[0] == parity[0]) begin
         record_row[parity] <= pass_row;
-        record_age[parity] <= 8'd1;
-      end else if (record_age[parity] != '1) begin
-        record_age[parity] <= record_age[parity] + 8'd1;
+        record_q[parity] <= q_start;
+        record_mini[parity] <= pass_mini;
+      end else if (record_q[parity] != 9'd255) begin
+        record_q[parity] <= record_q[parity] + 9'd1;
       end
     end
   end
 
-  // Place each record relative to its first pixel slot
-  logic signed [9:0] record_rel [2];
 
-  always_comb begin
+  // Rows of each stream: warp row R - 3s, old and write row R - 3s - 2
+  logic [1:0][3:0]       warp_inside;
+  logic [1:0][3:0]       old_inside;
+  logic [1:0][3:0] [2:0] warp_bank;
+  logic [1:0][3:0] [2:0] old_bank;
+
+  always_ff @(posedge clk) begin
     for (int parity = 0; parity < 2; parity++) begin
-      record_rel[parity] = 10'(record_age[parity]) - 10'(pixel_lead);
+      if (pass_commit && pass_row[0] == parity[0]) begin
+        for (int stream = 0; stream < 4; stream++) begin
+          logic signed [13:0] warp_row;
+          logic signed [13:0] old_row;
+          warp_row = 14'(pass_row) - 14'(3 * stream);
+          old_row = warp_row - 14'sd2;
+          warp_inside[parity][stream] <= warp_row >= 0 && warp_row < 14'(level_rows);
+          old_inside[parity][stream] <= old_row >= 0 && old_row < 14'(level_rows);
+          warp_bank[parity][stream] <= warp_row[3:1];
+          old_bank[parity][stream] <= old_row[3:1];
+        end
+      end
     end
   end
 
-  // Count cycles for the interval checks
+  // Slot table: for record p, macro m and role r the stream is 2r + (m ^ p), and u = q - SKEW r.
+  // Writes are fixed at u = 8i + 24. A warp read takes u = 8i - 3 or, with the first pixel taken from
+  // the macro output, 8i - 2; an old read takes 8j + 11 or 8j + 12, and word 0 may come from u = 2 once
+  // the other pass has finished with the register. The table is decoded a cycle ahead.
+  typedef struct packed {
+    logic       on;
+    logic       urgent;
+    logic [5:0] addr;
+  } request_t;
+
+  request_t [1:0][1:0][1:0]      warp_window;
+  request_t [1:0][1:0][1:0]      old_window;
+  request_t [1:0][1:0][1:0]      warp_request;
+  request_t [1:0][1:0][1:0]      old_request;
+  logic     [1:0][1:0][1:0]      write_now;
+  logic     [1:0][1:0][1:0][2:0] write_word;
+  logic     [1:0][1:0][1:0][2:0] write_bank;
+  logic     [1:0][1:0][1:0]      write_drain;
+  logic     [1:0][1:0][1:0]      warp_done;
+  logic     [1:0][1:0][1:0]      old_done;
+  logic     [1:0][1:0][1:0]      warp_grant;
+  logic     [1:0][1:0][1:0]      old_grant;
+  logic     [1:0]          [8:0] next_q;
+  logic     [1:0]                next_valid;
+
+  // A record that a commit replaces has long saturated, so the decode can ignore the commit
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      next_q[parity] = (record_q[parity] == 9'd255) ? record_q[parity] : record_q[parity] + 9'd1;
+      next_valid[parity] = record_valid[parity];
+    end
+  end
+
+
+  always_ff @(posedge clk) begin
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        for (int role = 0; role < 2; role++) begin
+          logic signed [9:0] u;
+          logic signed [9:0] u_other;
+          logic signed [9:0] v;
+          logic        [1:0] stream;
+          logic        [1:0] drained;
+          logic              old_free;
+          logic              drain;
+          stream = 2'(2 * role + (macro ^ parity));
+          drained = 2'(2 * role + (macro ^ parity ^ 1));
+          u = 10'($signed(next_q[parity])) - 10'(SKEW * role);
+          u_other = 10'($signed(next_q[!parity])) - 10'(SKEW * role);
+          old_free = !next_valid[!parity] || u_other >= 10'sd75;
+
+          // Write of word (u - WRITE_FIRST) / PERIOD; with two lanes word 7 waits for the next pass
+          v = u - 10'(WRITE_FIRST);
+          drain = MERGED && u == 10'(DRAIN_WRITE) && next_valid[!parity] && old_inside[!parity][drained]
+                  && last_word == 3'd7;
+          write_drain[parity][macro][role] <= drain;
+          write_word[parity][macro][role] <= drain ? 3'd7 : 3'(v >>> SHIFT);
+          write_now[parity][macro][role] <= drain
+                                            || (next_valid[parity] && old_inside[parity][stream] && v >= 0
+                                                && (v & 10'(PERIOD - 1)) == 0 && 6'(v >>> SHIFT) <= 6'(last_word)
+                                                && !(MERGED && (v >>> SHIFT) == 10'sd7));
+          write_bank[parity][macro][role] <= drain ? old_bank[!parity][drained] : old_bank[parity][stream];
+
+          // Warp read of word (u + 3) / PERIOD, at 3 or 2 cycles before its first pixel
+          v = u + 10'sd3;
+          warp_window[parity][macro][role].on <= next_valid[parity] && warp_inside[parity][stream] && v >= 0
+                                                 && (v & 10'(PERIOD - 1)) <= 1 && 6'(v >>> SHIFT) <= 6'(last_word);
+          warp_window[parity][macro][role].urgent <= (v & 10'(PERIOD - 1)) == 1;
+          warp_window[parity][macro][role].addr <= {warp_bank[parity][stream], 3'(v >>> SHIFT)};
+
+          // Old read of word (u - OLD_FIRST) / PERIOD; with four lanes word 0 may come from u = 2
+          v = u - 10'(OLD_FIRST);
+          old_window[parity][macro][role].on <= next_valid[parity] && old_inside[parity][stream]
+                                                && ((v >= 0 && (v & 10'(PERIOD - 1)) <= OLD_LAST - OLD_FIRST
+                                                     && 6'(v >>> SHIFT) <= 6'(last_word))
+                                                    || (!MERGED && u >= 10'sd2 && u <= 10'sd10 && old_free));
+          old_window[parity][macro][role].urgent <= v >= 0 && (v & 10'(PERIOD - 1)) == OLD_LAST - OLD_FIRST;
+          old_window[parity][macro][role].addr <= {old_bank[parity][stream], (v >= 0) ? 3'(v >>> SHIFT) : 3'd0};
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        for (int role = 0; role < 2; role++) begin
+          warp_request[parity][macro][role] = warp_window[parity][macro][role];
+          warp_request[parity][macro][role].on = warp_window[parity][macro][role].on && !warp_done[parity][macro][role];
+          old_request[parity][macro][role] = old_window[parity][macro][role];
+          old_request[parity][macro][role].on = old_window[parity][macro][role].on && !old_done[parity][macro][role];
+        end
+      end
+    end
+  end
+
+  // Grant one access per macro
+  logic [1:0]       decide_ce;
+  logic [1:0]       decide_we;
+  logic [1:0] [5:0] decide_addr;
+  logic [1:0]       decide_read;
+  logic [1:0] [1:0] decide_kind;
+  logic [1:0]       decide_role;
+  logic [1:0]       decide_late;
+  logic [1:0]       decide_write_role;
+  logic [1:0]       write_any;
+  logic [1:0]       lane_busy;
+
+  always_comb begin
+    warp_grant = '0;
+    old_grant = '0;
+    drain_ready = 1'b0;
+    load_ready = 1'b0;
+    for (int macro = 0; macro < 2; macro++) begin
+      logic found;
+      found = 1'b0;
+      decide_ce[macro] = 1'b0;
+      decide_we[macro] = 1'b0;
+      decide_addr[macro] = '0;
+      decide_read[macro] = 1'b0;
+      decide_kind[macro] = 2'd0;
+      decide_role[macro] = 1'b0;
+      decide_late[macro] = 1'b0;
+      decide_write_role[macro] = 1'b0;
+      write_any[macro] = 1'b0;
+
+      // Lane writes
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int role = 0; role < 2; role++) begin
+          if (write_now[parity][macro][role] && !found) begin
+            found = 1'b1;
+            write_any[macro] = 1'b1;
+            decide_we[macro] = 1'b1;
+            decide_write_role[macro] = role[0];
+            decide_addr[macro] = {write_bank[parity][macro][role], write_word[parity][macro][role]};
+          end
+        end
+      end
+
+      // Reads at their last cycle first, then warp before old and role 0 before role 1
+      for (int round = 0; round < 2; round++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          for (int role = 0; role < 2; role++) begin
+            for (int parity = 0; parity < 2; parity++) begin
+              request_t request;
+              request = (kind == 0) ? warp_request[parity][macro][role] : old_request[parity][macro][role];
+              if (request.on && (round == 1 || request.urgent) && !found) begin
+                found = 1'b1;
+                decide_read[macro] = 1'b1;
+                decide_kind[macro] = 2'(kind);
+                decide_role[macro] = role[0];
+                decide_late[macro] = request.urgent;
+                decide_addr[macro] = request.addr;
+                if (kind == 0) begin
+                  warp_grant[parity][macro][role] = 1'b1;
+                end else begin
+                  old_grant[parity][macro][role] = 1'b1;
+                end
+              end
+            end
+          end
+        end
+      end
+
+      // Drain, then load, in cycles with no lane access
+      lane_busy[macro] = 1'b0;
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int role = 0; role < 2; role++) begin
+          lane_busy[macro] |= write_now[parity][macro][role] || warp_request[parity][macro][role].on
+                              || old_request[parity][macro][role].on;
+        end
+      end
+      if (!lane_busy[macro] && drain_valid && drain_row[0] == macro[0]) begin
+        found = 1'b1;
+        drain_ready = 1'b1;
+        decide_read[macro] = 1'b1;
+        decide_kind[macro] = 2'd2;
+        decide_addr[macro] = {drain_row[3:1], drain_word};
+      end
+      if (!lane_busy[macro] && !(drain_valid && drain_row[0] == macro[0]) && load_valid && load_row[0] == macro[0]) begin
+        found = 1'b1;
+        load_ready = 1'b1;
+        decide_we[macro] = 1'b1;
+        decide_addr[macro] = {load_row[3:1], load_word};
+      end
+      decide_ce[macro] = found;
+    end
+  end
+
+  // A read taken early is not asked for again in its last cycle
+  always_ff @(posedge clk) begin
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        for (int role = 0; role < 2; role++) begin
+          if (rst || (warp_window[parity][macro][role].on && warp_window[parity][macro][role].urgent)) begin
+            warp_done[parity][macro][role] <= 1'b0;
+          end else if (warp_grant[parity][macro][role]) begin
+            warp_done[parity][macro][role] <= 1'b1;
+          end
+          if (rst || (old_window[parity][macro][role].on && old_window[parity][macro][role].urgent)) begin
+            old_done[parity][macro][role] <= 1'b0;
+          end else if (old_grant[parity][macro][role]) begin
+            old_done[parity][macro][role] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Consumers per role: warp pixel x at u = SPACE x, old pixel p at u = SPACE p + OLD_USE, result of
+  // pixel p at u = SPACE p + RESULT_USE. With two lanes the old pixels and results of columns 62 and 63
+  // of the pass before come at u = 12 and 14, and 15 and 17.
+  localparam int OLD_USE = MERGED ? 16 : 14;
+  localparam int RESULT_USE = MERGED ? 19 : 17;
+
+  logic [1:0] [7:0] warp_position;
+  logic [1:0] [7:0] old_position;
+  logic [1:0]       warp_parity;
+  logic [1:0]       old_parity;
+  logic [1:0]       result_parity;
+  logic [1:0]       result_on;
+  logic             tick;
+
+  always_ff @(posedge clk) begin
+    tick <= !tick;
+    for (int parity = 0; parity < 2; parity++) begin
+      if (record_valid[parity] && record_q[parity] == 9'h1FF) begin
+        tick <= 1'b0;
+      end
+    end
+    for (int role = 0; role < 2; role++) begin
+      if (!MERGED || tick != role[0]) begin
+        warp_position[role] <= {warp_position[role][6:0], warp_position[role][7]};
+        old_position[role] <= {old_position[role][6:0], old_position[role][7]};
+      end
+      for (int parity = 0; parity < 2; parity++) begin
+        logic signed [9:0] u;
+        u = 10'($signed(record_q[parity])) - 10'(SKEW * role);
+        if (record_valid[parity] && u == -10'sd1) begin
+          warp_position[role] <= 8'd1;
+          warp_parity[role] <= parity[0];
+        end
+        if (record_valid[parity] && u == 10'(OLD_USE - 1)) begin
+          old_position[role] <= 8'd1;
+          old_parity[role] <= parity[0];
+        end
+        if (record_valid[parity] && u == 10'(RESULT_USE - 1)) begin
+          result_parity[role] <= parity[0];
+        end
+        if (MERGED && record_valid[parity] && u == 10'sd11) begin
+          old_position[role] <= 8'h40;
+          old_parity[role] <= !parity[0];
+        end
+        if (MERGED && record_valid[parity] && u == 10'sd14) begin
+          result_parity[role] <= !parity[0];
+        end
+      end
+    end
+  end
+
+  // With two lanes a role's results shift in only in its own slots, so that word 7 can wait
+  always_ff @(posedge clk) begin
+    for (int role = 0; role < 2; role++) begin
+      result_on[role] <= 1'b0;
+      for (int parity = 0; parity < 2; parity++) begin
+        logic signed [9:0] u;
+        u = 10'($signed(next_q[parity])) - 10'(SKEW * role);
+        if (next_valid[parity] && u[0] && u >= 10'sd15 && u <= (record_mini[parity] ? 10'sd17 : 10'sd141)) begin
+          result_on[role] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Returning reads, two cycles after the access
+  logic [1:0] [1:0] return_valid;
+  logic [1:0] [1:0] return_kind [2];
+  logic [1:0] [1:0] return_role;
+  logic [1:0] [1:0] return_late;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_valid <= '0;
+    end else begin
+      for (int macro = 0; macro < 2; macro++) begin
+        return_valid[macro] <= {return_valid[macro][0], decide_read[macro]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 2; macro++) begin
+      return_kind[macro] <= {return_kind[macro][0], decide_kind[macro]};
+      return_role[macro] <= {return_role[macro][0], decide_role[macro]};
+      return_late[macro] <= {return_late[macro][0], decide_late[macro]};
+    end
+  end
+
+  // Word registers per macro and role, each loaded through its own clock gate
+  logic [1:0][1:0][255:0] warp_word;
+  logic [1:0][1:0][255:0] old_word;
+  logic [1:0][1:0] [31:0] warp_pixel;
+  logic [1:0][1:0] [31:0] old_pixel;
+
+  for (genvar macro = 0; macro < 2; macro++) begin : words
+    for (genvar role = 0; role < 2; role++) begin : roles
+      logic warp_load;
+      logic old_load;
+      logic warp_clock;
+      logic old_clock;
+      logic warp_bypass;
+      logic old_bypass;
+
+      assign warp_load = return_valid[macro][1] && return_kind[macro][1] == 2'd0 && return_role[macro][1] == role[0];
+      assign old_load = return_valid[macro][1] && return_kind[macro][1] == 2'd1 && return_role[macro][1] == role[0];
+      assign warp_bypass = warp_load && return_late[macro][1];
+      assign old_bypass = old_load && return_late[macro][1];
+
+      ofe_clock_gate u_warp_gate (.clk(clk), .enable(warp_load), .scan_en(scan_en), .gclk(warp_clock));
+      ofe_clock_gate u_old_gate (.clk(clk), .enable(old_load), .scan_en(scan_en), .gclk(old_clock));
+
+      always_ff @(posedge warp_clock) begin
+        warp_word[macro][role] <= flow_sram_rdata[macro];
+      end
+
+      always_ff @(posedge old_clock) begin
+        old_word[macro][role] <= flow_sram_rdata[macro];
+      end
+
+      // A read in its last cycle returns with the word's first pixel already due
+      always_comb begin
+        warp_pixel[macro][role] = '0;
+        for (int pixel = 0; pixel < 8; pixel++) begin
+          warp_pixel[macro][role] |= warp_word[macro][role][32 * pixel +: 32] & {32{warp_position[role][pixel]}};
+        end
+        if (warp_bypass) begin
+          warp_pixel[macro][role] = flow_sram_rdata[macro][31:0];
+        end
+      end
+      always_comb begin
+        old_pixel[macro][role] = '0;
+        for (int pixel = 0; pixel < 8; pixel++) begin
+          old_pixel[macro][role] |= old_word[macro][role][32 * pixel +: 32] & {32{old_position[role][pixel]}};
+        end
+        if (old_bypass) begin
+          old_pixel[macro][role] = flow_sram_rdata[macro][31:0];
+        end
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    if (MERGED) begin : iterations
+      assign lane_flow[lane] = tick ? warp_pixel[warp_parity[1] ^ lane[0]][1] : warp_pixel[warp_parity[0] ^ lane[0]][0];
+      assign lane_old_flow[lane] = tick ? old_pixel[old_parity[1] ^ lane[0]][1] : old_pixel[old_parity[0] ^ lane[0]][0];
+    end else begin : pairs
+      assign lane_flow[lane] = warp_pixel[warp_parity[lane / 2] ^ lane[0]][lane / 2];
+      assign lane_old_flow[lane] = old_pixel[old_parity[lane / 2] ^ lane[0]][lane / 2];
+    end
+  end
+
+  // Results shift in per macro and role; a write takes the last pixel straight from the lane
+  logic [1:0][1:0]      [31:0] result_in;
+  logic [1:0][1:0][6:0] [31:0] result_shift;
+  logic [1:0][1:0]     [255:0] write_data;
+
+  for (genvar macro = 0; macro < 2; macro++) begin : results
+    for (genvar role = 0; role < 2; role++) begin : roles
+      if (MERGED) begin : iterations
+        logic shift_clock;
+
+        assign result_in[macro][role] = lane_upd_flow[macro ^ result_parity[role]];
+
+        ofe_clock_gate u_gate (.clk(clk), .enable(result_on[role]), .scan_en(scan_en), .gclk(shift_clock));
+
+        always_ff @(posedge shift_clock) begin
+          result_shift[macro][role] <= {result_shift[macro][role][5:0], result_in[macro][role]};
+        end
+      end else begin : pairs
+        assign result_in[macro][role] = lane_upd_flow[2 * role + (macro ^ result_parity[role])];
+
+        always_ff @(posedge clk) begin
+          result_shift[macro][role] <= {result_shift[macro][role][5:0], result_in[macro][role]};
+        end
+      end
+
+      always_comb begin
+        write_data[macro][role][255:224] = result_in[macro][role];
+        for (int pixel = 0; pixel < 7; pixel++) begin
+          write_data[macro][role][32 * pixel +: 32] = result_shift[macro][role][6 - pixel];
+        end
+      end
+    end
+  end
+
+  // Macro inputs
+  always_comb begin
+    for (int macro = 0; macro < 2; macro++) begin
+      flow_sram_ce[macro] = decide_ce[macro];
+      flow_sram_we[macro] = decide_we[macro];
+      flow_sram_addr[macro] = decide_addr[macro];
+      if (!write_any[macro]) begin
+        flow_sram_wdata[macro] = load_data;
+      end else begin
+        flow_sram_wdata[macro] = write_data[macro][decide_write_role[macro]];
+      end
+    end
+  end
+
+  // Drained words to the flow writer
+  assign drain_data_valid = (return_valid[0][1] && return_kind[0][1] == 2'd2)
+                            || (return_valid[1][1] && return_kind[1][1] == 2'd2);
+  assign drain_data = (return_valid[1][1] && return_kind[1][1] == 2'd2) ? flow_sram_rdata[1] : flow_sram_rdata[0];
+
+  // Count rows finished by stream 3
+  always_ff @(posedge clk) begin
+    if (rst || strip_start) begin
+      rows_final <= '0;
+    end else begin
+      for (int parity = 0; parity < 2; parity++) begin
+        if (write_now[parity][!parity][1] && !write_drain[parity][!parity][1] && write_word[parity][!parity][1] == last_word) begin
+          rows_final <= record_row[parity] - 13'd10;
+        end
+        if (write_now[parity][parity][1] && write_drain[parity][parity][1]) begin
+          rows_final <= record_row[!parity] - 13'd10;
+        end
+      end
+    end
+  end
+
+  logic unused_rows;
+
+  assign unused_rows = ^{load_row[12:4], drain_row[12:4]};
+
+`ifndef SYNTHESIS
+  // Stream, row and word of each lane write, for the benches
+  logic [1:0]        [1:0] write_stream;
+  logic signed [1:0][13:0] write_row;
+  logic [1:0]        [2:0] write_index;
+
+  always_comb begin
+    for (int macro = 0; macro < 2; macro++) begin
+      write_stream[macro] = '0;
+      write_row[macro] = '0;
+      write_index[macro] = '0;
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int role = 0; role < 2; role++) begin
+          if (write_now[parity][macro][role]) begin
+            logic source;
+            source = write_drain[parity][macro][role] ? !parity[0] : parity[0];
+            write_stream[macro] = 2'(2 * role + (macro ^ source));
+            write_row[macro] = 14'(record_row[source]) - 14'(3 * (2 * role + (macro ^ source)) + 2);
+            write_index[macro] = write_word[parity][macro][role];
+          end
+        end
+      end
+    end
+  end
+
+  // Read stamps for the interval checks
   logic [7:0] now;
 
   always_ff @(posedge clk) begin
@@ -94,482 +587,51 @@ module ofe_sequencer_flow #(
     end
   end
 
-  // Read requests of the lanes, two per lane (0 warp, 1 old), with their slack in cycles
-  logic [LANES-1:0][1:0]       read_request;
-  logic [LANES-1:0][1:0]       read_macro;
-  logic [LANES-1:0][1:0] [5:0] read_addr;
-  logic [LANES-1:0][1:0] [3:0] read_slack;
-  logic [LANES-1:0][1:0]       read_grant;
+  logic [1:0][1:0][7:0][7:0] warp_stamp;
+  logic [1:0][1:0][7:0][7:0] old_stamp;
 
-  // Pinned writes of the lanes
-  logic [LANES-1:0]            write_now;
-  logic [LANES-1:0]            write_macro;
-  logic [LANES-1:0]      [5:0] write_addr;
-  logic [LANES-1:0]    [255:0] write_data;
-
-  // Read data returning 3 cycles after the decision: valid, lane, stream (0 warp, 1 old, 2 drain)
-  logic [2:0]       return_valid [2];
-  logic [2:0] [1:0] return_lane [2];
-  logic [2:0] [1:0] return_kind [2];
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
-    // Lanes 0 and 1 share no macro, nor do 2 and 3. On each macro the lane of the first pair writes at
-    // t0 + 8i + 25 straight from the lane's result, the other at + 26 from its assembled word.
-    localparam bit SECOND = lane >= 2;
-    localparam int WRITE_DECIDE = SECOND ? 25 : 24;
-
-    // Warp stream: row R - 3k, word i needed from t0 + 8i
-    logic [12:0]        warp_pass;
-    logic  [2:0]        warp_word;
-    logic               warp_present;
-    logic signed [13:0] warp_row;
-    logic               warp_inside;
-    logic signed [9:0]  warp_rel;
-    logic signed [9:0]  warp_release;
-    logic signed [9:0]  warp_deadline;
-
-    always_comb begin
-      warp_present = record_valid[warp_pass[0]] && record_row[warp_pass[0]] == warp_pass;
-      warp_row = 14'(warp_pass) - 14'(3 * lane);
-      warp_inside = warp_row >= 0 && warp_row < 14'(level_rows);
-      warp_rel = record_rel[warp_pass[0]];
-      warp_deadline = 10'(8 * warp_word) - 10'sd3;
-      if (warp_word == last_word) begin
-        warp_release = 10'(8 * warp_word) - (SECOND ? 10'sd3 : 10'sd4);
-      end else begin
-        warp_release = 10'(8 * warp_word) - (SECOND ? 10'sd11 : 10'sd12);
-      end
-      read_request[lane][0] = warp_present && warp_inside && warp_rel >= warp_release;
-      read_macro[lane][0] = warp_row[0];
-      read_addr[lane][0] = {warp_row[3:1], warp_word};
-      read_slack[lane][0] = (warp_rel >= warp_deadline) ? 4'd0 : 4'(warp_deadline - warp_rel);
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst || strip_start) begin
-        warp_pass <= '0;
-        warp_word <= '0;
-      end else if (warp_present && (!warp_inside || (read_grant[lane][0] && warp_word == last_word))) begin
-        warp_pass <= warp_pass + 13'd1;
-        warp_word <= '0;
-      end else if (read_grant[lane][0]) begin
-        warp_word <= warp_word + 3'd1;
-      end
-    end
-
-    // Old stream: row R - 3k - 2, word i needed from t0 + 8i + 14
-    logic [12:0]        old_pass;
-    logic  [2:0]        old_word;
-    logic               old_present;
-    logic signed [13:0] old_row;
-    logic               old_inside;
-    logic signed [9:0]  old_rel;
-    logic signed [9:0]  old_release;
-    logic signed [9:0]  old_deadline;
-
-    always_comb begin
-      old_present = record_valid[old_pass[0]] && record_row[old_pass[0]] == old_pass;
-      old_row = 14'(old_pass) - 14'(3 * lane + 2);
-      old_inside = old_row >= 0 && old_row < 14'(level_rows);
-      old_rel = record_rel[old_pass[0]];
-      old_release = 10'(8 * old_word) + (SECOND ? 10'sd3 : 10'sd2);
-      old_deadline = 10'(8 * old_word) + 10'sd10;
-      read_request[lane][1] = old_present && old_inside && old_rel >= old_release;
-      read_macro[lane][1] = old_row[0];
-      read_addr[lane][1] = {old_row[3:1], old_word};
-      read_slack[lane][1] = (old_rel >= old_deadline) ? 4'd0 : 4'(old_deadline - old_rel);
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst || strip_start) begin
-        old_pass <= '0;
-        old_word <= '0;
-      end else if (old_present && (!old_inside || (read_grant[lane][1] && old_word == last_word))) begin
-        old_pass <= old_pass + 13'd1;
-        old_word <= '0;
-      end else if (read_grant[lane][1]) begin
-        old_word <= old_word + 3'd1;
-      end
-    end
-
-    // Buffer two words per stream in fetch order
-    logic              warp_put_index;
-    logic              warp_get_index;
-    logic              old_put_index;
-    logic              old_get_index;
-    logic [1:0][255:0] warp_buffer;
-    logic [1:0]        warp_full;
-    logic              warp_put;
-    logic              warp_get;
-    logic [255:0]      old_buffer [2];
-    logic [1:0]        old_full;
-    logic              old_put;
-    logic              old_get;
-    logic              arrive_warp;
-    logic              arrive_old;
-    logic [255:0]      warp_data;
-    logic [255:0]      old_data;
-
-    // Returning words, by stream; the warp and old words of one lane may arrive together from both macros
-    always_comb begin
-      arrive_warp = 1'b0;
-      arrive_old = 1'b0;
-      warp_data = flow_sram_rdata[0];
-      old_data = flow_sram_rdata[0];
-      for (int macro = 0; macro < 2; macro++) begin
-        if (return_valid[macro][2] && return_lane[macro][2] == 2'(lane)) begin
-          if (return_kind[macro][2] == 2'd0) begin
-            arrive_warp = 1'b1;
-            warp_data = flow_sram_rdata[macro];
-          end
-          if (return_kind[macro][2] == 2'd1) begin
-            arrive_old = 1'b1;
-            old_data = flow_sram_rdata[macro];
-          end
-        end
-      end
-    end
-
-    // Consumers: the warp pixel x at t0 + x, the old pixel p into its register at t0 + p + 13
-    logic               warp_side;
-    logic signed [9:0]  warp_use;
-    logic signed [13:0] warp_use_row;
-    logic               warp_use_on;
-    logic               old_side;
-    logic signed [9:0]  old_use;
-    logic signed [13:0] old_use_row;
-    logic               old_use_on;
-    logic               warp_bypass;
-    logic               old_bypass;
-    logic [31:0]        old_value;
-
-    always_comb begin
-      warp_side = record_valid[1] && record_rel[1] >= 0 && record_rel[1] <= 10'sd63;
-      warp_use = record_rel[warp_side];
-      warp_use_row = 14'(record_row[warp_side]) - 14'(3 * lane);
-      warp_use_on = record_valid[warp_side] && warp_use >= 0 && warp_use[9:3] <= 7'(last_word)
-                    && warp_use_row >= 0 && warp_use_row < 14'(level_rows);
-      warp_get = warp_use_on && warp_use[2:0] == 3'd7;
-      warp_bypass = !warp_full[warp_get_index] && arrive_warp;
-
-      old_side = record_valid[1] && record_rel[1] >= 10'sd13 && record_rel[1] <= 10'sd76;
-      old_use = record_rel[old_side] - 10'sd13;
-      old_use_row = 14'(record_row[old_side]) - 14'(3 * lane + 2);
-      old_use_on = record_valid[old_side] && old_use >= 0 && old_use[9:3] <= 7'(last_word)
-                   && old_use_row >= 0 && old_use_row < 14'(level_rows);
-      old_get = old_use_on && old_use[2:0] == 3'd7;
-      old_bypass = !old_full[old_get_index] && arrive_old;
-
-      if (warp_bypass) begin
-        lane_flow[lane] = warp_data[32 * warp_use[2:0] +: 32];
-      end else begin
-        lane_flow[lane] = warp_buffer[warp_get_index][32 * warp_use[2:0] +: 32];
-      end
-      if (old_bypass) begin
-        old_value = old_data[32 * old_use[2:0] +: 32];
-      end else begin
-        old_value = old_buffer[old_get_index][32 * old_use[2:0] +: 32];
-      end
-    end
-
-    assign warp_put = arrive_warp;
-    assign old_put = arrive_old;
-
-    always_ff @(posedge clk) begin
-      if (rst || strip_start) begin
-        warp_full <= '0;
-        old_full <= '0;
-        warp_put_index <= 1'b0;
-        warp_get_index <= 1'b0;
-        old_put_index <= 1'b0;
-        old_get_index <= 1'b0;
-      end else begin
-        if (warp_put) begin
-          warp_put_index <= !warp_put_index;
-        end
-        if (warp_get) begin
-          warp_get_index <= !warp_get_index;
-        end
-        if (old_put) begin
-          old_put_index <= !old_put_index;
-        end
-        if (old_get) begin
-          old_get_index <= !old_get_index;
-        end
-        for (int index = 0; index < 2; index++) begin
-          if (warp_put && warp_put_index == index[0]) begin
-            warp_full[index] <= 1'b1;
-          end else if (warp_get && warp_get_index == index[0]) begin
-            warp_full[index] <= 1'b0;
-          end
-          if (old_put && old_put_index == index[0]) begin
-            old_full[index] <= 1'b1;
-          end else if (old_get && old_get_index == index[0]) begin
-            old_full[index] <= 1'b0;
-          end
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (warp_put) begin
-        warp_buffer[warp_put_index] <= warp_data;
-      end
-      if (old_put) begin
-        old_buffer[old_put_index] <= old_data;
-      end
-    end
-
-    // Old pixel to the lane at t0 + p + 14, and again three cycles later for the pixels beyond the strip
-    logic [2:0][31:0] old_delay;
-
-    always_ff @(posedge clk) begin
-      lane_old_flow[lane] <= old_value;
-      old_delay <= {old_delay[1:0], lane_old_flow[lane]};
-    end
-
-    // Write stream: pixel p leaves the lane at t0 + p + 17
-    logic               write_side;
-    logic signed [9:0]  write_use;
-    logic signed [9:0]  write_slot;
-    logic signed [13:0] write_row;
-    logic               write_inside;
-    logic [31:0]        write_value;
-    logic [7:0][31:0]   assembly;
-
-    always_comb begin
-      write_side = record_valid[1] && record_rel[1] >= 10'sd17 && record_rel[1] <= 10'sd82;
-      write_use = record_rel[write_side] - 10'sd17;
-      write_row = 14'(record_row[write_side]) - 14'(3 * lane + 2);
-      write_inside = record_valid[write_side] && write_row >= 0 && write_row < 14'(level_rows);
-      write_value = lane_upd_valid[lane] ? lane_upd_flow[lane] : old_delay[2];
-      write_slot = write_use - 10'(WRITE_DECIDE - 24);
-      write_now[lane] = write_inside && write_slot >= 0 && write_slot[2:0] == 3'd7
-                        && write_slot[9:3] <= 7'(last_word);
-      write_macro[lane] = write_row[0];
-      write_addr[lane] = {write_row[3:1], write_slot[5:3]};
-      if (SECOND) begin
-        write_data[lane] = assembly;
-      end else begin
-        write_data[lane] = {write_value, assembly[6:0]};
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      assembly[write_use[2:0]] <= write_value;
-    end
-
-    // Count rows finished by the last iteration
-    if (lane == LANES - 1) begin : final_rows
-      always_ff @(posedge clk) begin
-        if (rst || strip_start) begin
-          rows_final <= '0;
-        end else if (write_now[lane] && write_slot[5:3] == last_word) begin
-          rows_final <= 13'(write_row) + 13'd1;
-        end
-      end
-    end
-
-    // Read stamps for the interval checks
-    logic [7:0][7:0] old_stamp;
-    logic [7:0][7:0] warp_stamp;
-    logic      [2:0] newest_word;
-
-    always_ff @(posedge clk) begin
-      if (read_grant[lane][0]) begin
-        warp_stamp[warp_word] <= now;
-      end
-      if (read_grant[lane][1]) begin
-        old_stamp[old_word] <= now;
-      end
-    end
-
-    assign newest_word = (write_slot[5:3] == last_word) ? last_word : write_slot[5:3] + 3'd1;
-
-    // Check the warp read deadline
-    always_ff @(posedge clk) begin
-      if (!rst) begin
-        assert (!(warp_present && warp_inside && warp_rel > warp_deadline));
-      end
-    end
-    // Check the old read deadline
-    always_ff @(posedge clk) begin
-      if (!rst) begin
-        assert (!(old_present && old_inside && old_rel > old_deadline));
-      end
-    end
-    // Check that each warp pixel finds its word
-    always_ff @(posedge clk) begin
-      if (!rst) begin
-        assert (!(warp_use_on && !warp_full[warp_get_index] && !(arrive_warp && warp_use[2:0] == 3'd0)));
-      end
-    end
-    // Check that each old pixel finds its word
-    always_ff @(posedge clk) begin
-      if (!rst) begin
-        assert (!(old_use_on && !old_full[old_get_index] && !(arrive_old && old_use[2:0] == 3'd0)));
-      end
-    end
-    // Check that no warp word is overwritten before use
-    always_ff @(posedge clk) begin
-      if (!rst) begin
-        assert (!(warp_put && warp_full[warp_put_index] && !(warp_get && warp_get_index == warp_put_index)));
-      end
-    end
-    // Check that no old word is overwritten before use
-    always_ff @(posedge clk) begin
-      if (!rst) begin
-        assert (!(old_put && old_full[old_put_index] && !(old_get && old_get_index == old_put_index)));
-      end
-    end
-    // Check the lane's result timing
-    always_ff @(posedge clk) begin
-      if (!rst) begin
-        assert (!(write_inside && write_use >= 0 && write_use <= 10'sd63) || lane_upd_valid[lane] == (write_use < 10'(strip_width)));
-      end
-    end
-    // Check the old read to write interval
-    always_ff @(posedge clk) begin
-      if (!rst) begin
-        assert (!write_now[lane] || 8'(now - old_stamp[write_slot[5:3]]) <= 8'd22);
-      end
-    end
-    // Check the warp read to write interval. Where row R - 3k lies below the frame, the window's newest
-    // row was read a pass earlier, so those windows are left out.
-    always_ff @(posedge clk) begin
-      if (!rst) begin
-        assert (!write_now[lane] || write_row + 14'sd2 >= 14'(level_rows) || 8'(now - warp_stamp[newest_word]) <= 8'd28);
-      end
-    end
-  end
-
-  // Macro slots: pinned lane writes, then the lane reads by earliest deadline, then drain, then load
-  logic [1:0]       decide_ce;
-  logic [1:0]       decide_we;
-  logic [1:0] [5:0] decide_addr;
-  logic [1:0]       decide_return;
-  logic [1:0] [1:0] decide_lane;
-  logic [1:0] [1:0] decide_kind;
-  logic [1:0]       load_take;
-  logic [1:0] [2:0] write_count;
-  logic             found;
-  logic       [3:0] best_slack;
-  logic       [1:0] best_lane;
-  logic             best_kind;
-
-  always_comb begin
-    read_grant = '0;
-    drain_ready = 1'b0;
-    load_ready = 1'b0;
-    for (int macro = 0; macro < 2; macro++) begin
-      decide_ce[macro] = 1'b0;
-      decide_we[macro] = 1'b0;
-      decide_addr[macro] = '0;
-      decide_return[macro] = 1'b0;
-      decide_lane[macro] = '0;
-      decide_kind[macro] = '0;
-      load_take[macro] = 1'b0;
-      write_count[macro] = '0;
-
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (write_now[lane] && write_macro[lane] == macro[0]) begin
-          write_count[macro] = write_count[macro] + 3'd1;
-          decide_ce[macro] = 1'b1;
-          decide_we[macro] = 1'b1;
-          decide_addr[macro] = write_addr[lane];
-          decide_lane[macro] = 2'(lane);
-        end
-      end
-
-      found = 1'b0;
-      best_slack = '1;
-      best_lane = '0;
-      best_kind = 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int kind = 0; kind < 2; kind++) begin
-          if (read_request[lane][kind] && read_macro[lane][kind] == macro[0]
-              && (!found || read_slack[lane][kind] < best_slack)) begin
-            found = 1'b1;
-            best_slack = read_slack[lane][kind];
-            best_lane = 2'(lane);
-            best_kind = kind[0];
-          end
-        end
-      end
-
-      if (!decide_ce[macro]) begin
-        if (found) begin
-          read_grant[best_lane][best_kind] = 1'b1;
-          decide_ce[macro] = 1'b1;
-          decide_addr[macro] = read_addr[best_lane][best_kind];
-          decide_return[macro] = 1'b1;
-          decide_lane[macro] = best_lane;
-          decide_kind[macro] = {1'b0, best_kind};
-        end else if (drain_valid && drain_row[0] == macro[0]) begin
-          drain_ready = 1'b1;
-          decide_ce[macro] = 1'b1;
-          decide_addr[macro] = {drain_row[3:1], drain_word};
-          decide_return[macro] = 1'b1;
-          decide_kind[macro] = 2'd2;
-        end else if (load_valid && load_row[0] == macro[0]) begin
-          load_take[macro] = 1'b1;
-          load_ready = 1'b1;
-          decide_ce[macro] = 1'b1;
-          decide_we[macro] = 1'b1;
-          decide_addr[macro] = {load_row[3:1], load_word};
-        end
-      end
-    end
-  end
-
-  // Register the macro inputs
   always_ff @(posedge clk) begin
-    if (rst) begin
-      flow_sram_ce <= '0;
-      for (int macro = 0; macro < 2; macro++) begin
-        return_valid[macro] <= '0;
+    for (int macro = 0; macro < 2; macro++) begin
+      if (decide_read[macro] && decide_kind[macro] == 2'd0) begin
+        warp_stamp[macro][decide_role[macro]][decide_addr[macro][2:0]] <= now;
       end
-    end else begin
-      flow_sram_ce <= decide_ce;
-      for (int macro = 0; macro < 2; macro++) begin
-        return_valid[macro] <= {return_valid[macro][1:0], decide_return[macro]};
+      if (decide_read[macro] && decide_kind[macro] == 2'd1) begin
+        old_stamp[macro][decide_role[macro]][decide_addr[macro][2:0]] <= now;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    flow_sram_we <= decide_we;
-    flow_sram_addr <= decide_addr;
-    for (int macro = 0; macro < 2; macro++) begin
-      flow_sram_wdata[macro] <= load_take[macro] ? load_data : write_data[decide_lane[macro]];
-      return_lane[macro] <= {return_lane[macro][1:0], decide_lane[macro]};
-      return_kind[macro] <= {return_kind[macro][1:0], decide_kind[macro]};
-    end
-  end
-
-  // Pass drained words to the flow writer
-  always_comb begin
-    drain_data_valid = 1'b0;
-    drain_data = flow_sram_rdata[0];
-    for (int macro = 0; macro < 2; macro++) begin
-      if (return_valid[macro][2] && return_kind[macro][2] == 2'd2) begin
-        drain_data_valid = 1'b1;
-        drain_data = flow_sram_rdata[macro];
+    if (!rst) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int macro = 0; macro < 2; macro++) begin
+          for (int role = 0; role < 2; role++) begin
+            // Check that no read misses its last cycle
+            assert (!(warp_request[parity][macro][role].on && warp_request[parity][macro][role].urgent
+                      && !warp_grant[parity][macro][role]))
+              else $error("flow: warp read missed, pass parity %0d macro %0d role %0d", parity, macro, role);
+            assert (!(old_request[parity][macro][role].on && old_request[parity][macro][role].urgent
+                      && !old_grant[parity][macro][role]))
+              else $error("flow: old read missed, pass parity %0d macro %0d role %0d", parity, macro, role);
+            // Check that the writes of a macro never meet
+            assert (!write_now[parity][macro][role]
+                    || !(write_now[!parity][macro][0] || write_now[!parity][macro][1] || write_now[parity][macro][!role]))
+              else $error("flow: two writes on macro %0d", macro);
+            if (write_now[parity][macro][role] && !write_drain[parity][macro][role]) begin
+              // Check the old read to write interval
+              assert (8'(now - old_stamp[macro][role][write_word[parity][macro][role]]) <= 8'd22)
+                else $error("flow: old read to write interval over 22 cycles");
+              // Check the warp read to write interval, where the window's newest row was read. With two
+              // lanes word 7 completes in the next pass and is left out.
+              assert (!warp_inside[parity][2 * role + (macro ^ parity)]
+                      || 8'(now - warp_stamp[macro][role][write_word[parity][macro][role]]) <= 8'(MERGED ? 36 : 28))
+                else $error("flow: warp read to write interval over the bound");
+            end
+          end
+        end
       end
     end
   end
-
-  logic unused_rows;
-
-  assign unused_rows = ^{load_row[12:4], drain_row[12:4]};
-
-  for (genvar macro = 0; macro < 2; macro++) begin : checks
-    // Check that the pinned writes never meet
-    always_ff @(posedge clk) begin
-      if (!rst) begin
-        assert (write_count[macro] <= 3'd1);
-      end
-    end
-  end
+`endif
 
 endmodule

@@ -6,6 +6,7 @@ module ofe_sequencer_table #(
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   input  logic                          strip_start,
   input  logic                          strip_done,
@@ -48,17 +49,32 @@ module ofe_sequencer_table #(
   output logic [LANES-1:0]       [63:0] lane_tens
 );
 
-  // Keep two pass records by row parity, aged from the commit
-  logic  [1:0]       record_valid;
-  logic  [1:0][12:0] record_row;
-  logic  [1:0] [7:0] record_age;
-  logic        [7:0] pixel_lead;
-  logic        [2:0] last_word;
-  logic        [3:0] last_quad;
+  // Roles as in the flow unit: lane pairs two cycles apart with four lanes, iterations with two
+  localparam bit MERGED = LANES == 2;
+  localparam int SKEW = MERGED ? 1 : 2;
+  localparam int SPACE = MERGED ? 2 : 1;
+  localparam int WORD_SHIFT = MERGED ? 4 : 3;
+  localparam int QUAD_SHIFT = MERGED ? 3 : 2;
+  localparam int TMPL_READ = 3;
+  localparam int TENS_READ = MERGED ? 11 : 9;
+  localparam int TMPL_DONE = MERGED ? 120 : 64;
+  localparam int TENS_DONE = MERGED ? 136 : 72;
 
-  assign pixel_lead = 8'(COMMIT_LEAD + 1) + 8'(2 * reach);
+  logic [2:0] last_word;
+  logic [3:0] last_quad;
+
   assign last_word = 3'((strip_width - 7'd1) >> 3);
   assign last_quad = 4'((strip_width - 7'd1) >> 2);
+
+  // Pass records by row parity, counted from the first pixel slot of role 0
+  logic       [1:0] record_valid;
+  logic [1:0][12:0] record_row;
+  logic [1:0] [8:0] record_q;
+  logic [1:0] [3:0] tmpl_inside;
+  logic [1:0] [3:0] tens_inside;
+  logic [1:0][3:0][2:0] tmpl_bank;
+  logic [1:0][3:0][1:0] tens_bank;
+  logic [1:0][3:0][1:0] tens_macro_of;
 
   always_ff @(posedge clk) begin
     if (rst || strip_start || strip_done) begin
@@ -72,199 +88,250 @@ module ofe_sequencer_table #(
     for (int parity = 0; parity < 2; parity++) begin
       if (pass_commit && pass_row[0] == parity[0]) begin
         record_row[parity] <= pass_row;
-        record_age[parity] <= 8'd1;
-      end else if (record_age[parity] != '1) begin
-        record_age[parity] <= record_age[parity] + 8'd1;
+        record_q[parity] <= 9'd1 - 9'(COMMIT_LEAD + 1) - 9'(2 * reach);
+        for (int stream = 0; stream < 4; stream++) begin
+          logic signed [13:0] tmpl_row;
+          logic signed [13:0] tens_row;
+          tmpl_row = 14'(pass_row) - 14'(3 * stream);
+          tens_row = tmpl_row - 14'sd2;
+          tmpl_inside[parity][stream] <= tmpl_row >= 0 && tmpl_row < 14'(level_rows);
+          tens_inside[parity][stream] <= tens_row >= 0 && tens_row < 14'(level_rows);
+          tmpl_bank[parity][stream] <= tmpl_row[3:1];
+          tens_bank[parity][stream] <= tens_row[3:2];
+          tens_macro_of[parity][stream] <= tens_row[1:0];
+        end
+      end else if (record_q[parity] != 9'd255) begin
+        record_q[parity] <= record_q[parity] + 9'd1;
       end
     end
   end
 
-  // Place each record relative to its first pixel slot
-  logic signed [9:0] record_rel [2];
+  // Lane reads: template word i at u = 8i + 3 on macro (R + s) mod 2, tensor quad j at u = 4j + 9 on
+  // macro (R + s + 2) mod 4, with u = q - SKEW r for stream s of role r. Two passes never read together.
+  logic [1:0]       tmpl_read;
+  logic [1:0] [5:0] tmpl_read_addr;
+  logic [1:0]       tmpl_read_role;
+  logic [3:0]       tens_read;
+  logic [3:0] [5:0] tens_read_addr;
+  logic [1:0] [1:0] tmpl_hits;
+  logic [3:0] [1:0] tens_hits;
+
+  logic [1:0] [8:0] next_q;
 
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
-      record_rel[parity] = 10'(record_age[parity]) - 10'(pixel_lead);
+      next_q[parity] = (record_q[parity] == 9'd255) ? record_q[parity] : record_q[parity] + 9'd1;
     end
   end
 
-  // Lane reads: template word i of row R - 3k decided at t0 + 8i + 1 (lanes 0, 1) or + 2 (lanes 2, 3),
-  // tensor quad j of row R - 3k - 2 decided at t0 + 4j + 8.
-  logic [LANES-1:0]       tmpl_read;
-  logic [LANES-1:0]       tmpl_read_macro;
-  logic [LANES-1:0] [5:0] tmpl_read_addr;
-  logic [LANES-1:0]       tens_read;
-  logic [LANES-1:0] [1:0] tens_read_macro;
-  logic [LANES-1:0] [5:0] tens_read_addr;
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
-    localparam int TMPL_DECIDE = (lane < 2) ? 1 : 2;
-
-    logic signed [13:0] tmpl_row [2];
-    logic signed [13:0] tens_row [2];
-    logic        [1:0]  tmpl_hit;
-    logic        [1:0]  tens_hit;
-    logic signed [9:0]  tmpl_step [2];
-    logic signed [9:0]  tens_step [2];
-
-    always_comb begin
-      for (int parity = 0; parity < 2; parity++) begin
-        tmpl_row[parity] = 14'(record_row[parity]) - 14'(3 * lane);
-        tens_row[parity] = tmpl_row[parity] - 14'sd2;
-        tmpl_step[parity] = record_rel[parity] - 10'(TMPL_DECIDE);
-        tens_step[parity] = record_rel[parity] - 10'sd8;
-        tmpl_hit[parity] = record_valid[parity] && tmpl_row[parity] >= 0 && tmpl_row[parity] < 14'(level_rows)
-                           && tmpl_step[parity] >= 0 && tmpl_step[parity][2:0] == 3'd0
-                           && tmpl_step[parity][9:3] <= 7'(last_word);
-        tens_hit[parity] = record_valid[parity] && tens_row[parity] >= 0 && tens_row[parity] < 14'(level_rows)
-                           && tens_step[parity] >= 0 && tens_step[parity][1:0] == 2'd0
-                           && tens_step[parity][9:2] <= 8'(last_quad);
-      end
-      tmpl_read[lane] = |tmpl_hit;
-      tens_read[lane] = |tens_hit;
-      if (tmpl_hit[1]) begin
-        tmpl_read_macro[lane] = tmpl_row[1][0];
-        tmpl_read_addr[lane] = {tmpl_row[1][3:1], tmpl_step[1][5:3]};
-      end else begin
-        tmpl_read_macro[lane] = tmpl_row[0][0];
-        tmpl_read_addr[lane] = {tmpl_row[0][3:1], tmpl_step[0][5:3]};
-      end
-      if (tens_hit[1]) begin
-        tens_read_macro[lane] = tens_row[1][1:0];
-        tens_read_addr[lane] = {tens_row[1][3:2], tens_step[1][5:2]};
-      end else begin
-        tens_read_macro[lane] = tens_row[0][1:0];
-        tens_read_addr[lane] = {tens_row[0][3:2], tens_step[0][5:2]};
-      end
-    end
-  end
-
-  // Register lane reads beside the macros
-  logic [1:0]       tmpl_lane_ce;
-  logic [1:0] [5:0] tmpl_lane_addr;
-  logic [3:0]       tens_lane_ce;
-  logic [3:0] [5:0] tens_lane_addr;
+  // Last template and tensor slots of a pass
+  logic signed [9:0] tmpl_last;
+  logic signed [9:0] tens_last;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      tmpl_lane_ce <= '0;
-      tens_lane_ce <= '0;
-    end else begin
-      tmpl_lane_ce <= '0;
-      tens_lane_ce <= '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (tmpl_read[lane]) begin
-          tmpl_lane_ce[tmpl_read_macro[lane]] <= 1'b1;
+    tmpl_last <= 10'(TMPL_READ) + 10'(8 * SPACE * last_word);
+    tens_last <= 10'(TENS_READ) + 10'(4 * SPACE * last_quad);
+  end
+
+  // Decode the reads a cycle ahead; a record that a commit replaces has long saturated. At most one
+  // stream hits a macro, so the fields are merged by OR.
+  always_ff @(posedge clk) begin
+    logic [1:0] [5:0] tmpl_addr_next;
+    logic [1:0]       tmpl_role_next;
+    logic [3:0] [5:0] tens_addr_next;
+    logic [1:0] [1:0] tmpl_count;
+    logic [3:0] [1:0] tens_count;
+    tmpl_count = '0;
+    tens_count = '0;
+    tmpl_addr_next = '0;
+    tmpl_role_next = '0;
+    tens_addr_next = '0;
+    tmpl_read <= '0;
+    tens_read <= '0;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int stream = 0; stream < 4; stream++) begin
+        logic signed [9:0] u;
+        logic signed [9:0] v;
+        logic signed [9:0] w;
+        logic              tmpl_hit;
+        logic              tens_hit;
+        u = 10'($signed(next_q[parity])) - 10'(SKEW * (stream / 2));
+        v = u - 10'(TMPL_READ);
+        w = u - 10'(TENS_READ);
+        tmpl_hit = record_valid[parity] && tmpl_inside[parity][stream] && v >= 0 && u <= tmpl_last
+                   && (v & 10'(8 * SPACE - 1)) == 0;
+        tens_hit = record_valid[parity] && tens_inside[parity][stream] && w >= 0 && u <= tens_last
+                   && (w & 10'(4 * SPACE - 1)) == 0;
+        if (tmpl_hit) begin
+          tmpl_read[(parity + stream) % 2] <= 1'b1;
+          tmpl_count[(parity + stream) % 2] = tmpl_count[(parity + stream) % 2] + 2'd1;
+          tmpl_addr_next[(parity + stream) % 2] |= {tmpl_bank[parity][stream], 3'(v >>> WORD_SHIFT)};
+          tmpl_role_next[(parity + stream) % 2] |= stream >= 2;
         end
-        if (tens_read[lane]) begin
-          tens_lane_ce[tens_read_macro[lane]] <= 1'b1;
+        if (tens_hit) begin
+          tens_read[tens_macro_of[parity][stream]] <= 1'b1;
+          tens_count[tens_macro_of[parity][stream]] = tens_count[tens_macro_of[parity][stream]] + 2'd1;
+          tens_addr_next[tens_macro_of[parity][stream]] |= {tens_bank[parity][stream], 4'(w >>> QUAD_SHIFT)};
         end
       end
     end
+    tmpl_hits <= tmpl_count;
+    tens_hits <= tens_count;
+    tmpl_read_addr <= tmpl_addr_next;
+    tmpl_read_role <= tmpl_role_next;
+    tens_read_addr <= tens_addr_next;
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (tmpl_read[lane]) begin
-        tmpl_lane_addr[tmpl_read_macro[lane]] <= tmpl_read_addr[lane];
-      end
-      if (tens_read[lane]) begin
-        tens_lane_addr[tens_read_macro[lane]] <= tens_read_addr[lane];
-      end
-    end
-  end
-
-  // Tensor unit in the cycles the lanes leave free. Its request fields come from its own registers and
-  // reach the macro through one multiplexer, so that the read data follows the grant by exactly 2 cycles.
-  assign tmpl_gnt = tmpl_req && !tmpl_lane_ce[tmpl_macro];
-  assign tens_gnt = tens_req && !tens_lane_ce[tens_macro];
+  // Tensor unit in the cycles the lanes leave free; its read data follows the grant by 2 cycles
+  assign tmpl_gnt = tmpl_req && !tmpl_read[tmpl_macro];
+  assign tens_gnt = tens_req && !tens_read[tens_macro];
 
   always_comb begin
     for (int macro = 0; macro < 2; macro++) begin
-      if (tmpl_lane_ce[macro]) begin
-        tmpl_sram_ce[macro] = 1'b1;
-        tmpl_sram_we[macro] = 1'b0;
-        tmpl_sram_addr[macro] = tmpl_lane_addr[macro];
-      end else begin
-        tmpl_sram_ce[macro] = tmpl_req && tmpl_macro == macro[0];
-        tmpl_sram_we[macro] = tmpl_we;
-        tmpl_sram_addr[macro] = tmpl_addr;
-      end
+      tmpl_sram_ce[macro] = tmpl_read[macro] || (tmpl_req && tmpl_macro == macro[0]);
+      tmpl_sram_we[macro] = !tmpl_read[macro] && tmpl_we;
+      tmpl_sram_addr[macro] = tmpl_read[macro] ? tmpl_read_addr[macro] : tmpl_addr;
       tmpl_sram_wdata[macro] = tmpl_wdata;
     end
     for (int macro = 0; macro < 4; macro++) begin
-      if (tens_lane_ce[macro]) begin
-        tens_sram_ce[macro] = 1'b1;
-        tens_sram_we[macro] = 1'b0;
-        tens_sram_addr[macro] = tens_lane_addr[macro];
-      end else begin
-        tens_sram_ce[macro] = tens_req && tens_macro == macro[1:0];
-        tens_sram_we[macro] = 1'b1;
-        tens_sram_addr[macro] = tens_addr;
-      end
+      tens_sram_ce[macro] = tens_read[macro] || (tens_req && tens_macro == macro[1:0]);
+      tens_sram_we[macro] = !tens_read[macro];
+      tens_sram_addr[macro] = tens_read[macro] ? tens_read_addr[macro] : tens_addr;
       tens_sram_wdata[macro] = tens_wdata;
     end
   end
 
-  // Return read data to the tensor unit
-  logic [1:0] tmpl_read_source;
+  logic [1:0] tmpl_source;
 
   always_ff @(posedge clk) begin
-    tmpl_read_source <= {tmpl_read_source[0], tmpl_macro};
+    tmpl_source <= {tmpl_source[0], tmpl_macro};
   end
 
-  assign tmpl_rdata = tmpl_sram_rdata[tmpl_read_source[1]];
+  assign tmpl_rdata = tmpl_sram_rdata[tmpl_source[1]];
 
-  // Lane data: one word register per lane, and the first pixel of a word taken straight from the
-  // macro's output register where the read was decided one cycle later.
-  for (genvar lane = 0; lane < LANES; lane++) begin : delivery
-    localparam bit TMPL_BYPASS = lane >= 2;
+  // Word registers: two per template macro (one per role), one per tensor macro
+  logic [1:0] [1:0] tmpl_return;
+  logic [1:0] [1:0] tmpl_return_role;
+  logic [3:0] [1:0] tens_return;
 
-    logic               tmpl_side;
-    logic               tens_side;
-    logic        [2:0]  tmpl_phase;
-    logic        [1:0]  tens_phase;
-    logic               tmpl_macro_bit;
-    logic        [1:0]  tens_macro_bits;
-    logic      [255:0]  tmpl_word;
-    logic      [255:0]  tens_word;
-    logic      [255:0]  tmpl_source;
-    logic      [255:0]  tens_source;
-    logic        [2:0]  tmpl_position;
-    logic        [1:0]  tens_position;
-
-    // Pick the record in each delivery window
-    always_comb begin
-      tmpl_side = record_valid[1] && record_rel[1] >= 10'sd4 && record_rel[1] <= 10'sd68;
-      tens_side = record_valid[1] && record_rel[1] >= 10'sd10 && record_rel[1] <= 10'sd75;
-      tmpl_phase = record_rel[tmpl_side][2:0];
-      tens_phase = record_rel[tens_side][1:0];
-      tmpl_macro_bit = record_row[tmpl_side][0] ^ lane[0];
-      tens_macro_bits = 2'(record_row[tens_side][1:0] - 2'(3 * lane + 2));
-      tmpl_position = tmpl_phase - 3'd5;
-      tens_position = tens_phase - 2'd3;
-      tmpl_source = tmpl_sram_rdata[tmpl_macro_bit];
-      tens_source = tens_sram_rdata[tens_macro_bits];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tmpl_return <= '0;
+      tens_return <= '0;
+    end else begin
+      for (int macro = 0; macro < 2; macro++) begin
+        tmpl_return[macro] <= {tmpl_return[macro][0], tmpl_read[macro]};
+      end
+      for (int macro = 0; macro < 4; macro++) begin
+        tens_return[macro] <= {tens_return[macro][0], tens_read[macro]};
+      end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (tmpl_phase == (TMPL_BYPASS ? 3'd5 : 3'd4)) begin
-        tmpl_word <= tmpl_source;
-      end
-      if (tens_phase == 2'd3) begin
-        tens_word <= tens_source;
-      end
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 2; macro++) begin
+      tmpl_return_role[macro] <= {tmpl_return_role[macro][0], tmpl_read_role[macro]};
+    end
+  end
 
-      if (TMPL_BYPASS && tmpl_phase == 3'd5) begin
-        lane_tmpl[lane] <= tmpl_source[31:0];
-      end else begin
-        lane_tmpl[lane] <= tmpl_word[32 * tmpl_position +: 32];
+  logic [1:0][1:0][255:0] tmpl_word;
+  logic [3:0]     [255:0] tens_word;
+
+  for (genvar macro = 0; macro < 2; macro++) begin : template
+    for (genvar role = 0; role < 2; role++) begin : roles
+      logic load;
+      logic word_clock;
+
+      assign load = tmpl_return[macro][1] && tmpl_return_role[macro][1] == role[0];
+
+      ofe_clock_gate u_gate (.clk(clk), .enable(load), .scan_en(scan_en), .gclk(word_clock));
+
+      always_ff @(posedge word_clock) begin
+        tmpl_word[macro][role] <= tmpl_sram_rdata[macro];
       end
-      if (tens_phase == 2'd3) begin
-        lane_tens[lane] <= tens_source[63:0];
-      end else begin
-        lane_tens[lane] <= tens_word[64 * tens_position +: 64];
+    end
+  end
+
+  for (genvar macro = 0; macro < 4; macro++) begin : tensor
+    logic word_clock;
+
+    ofe_clock_gate u_gate (.clk(clk), .enable(tens_return[macro][1]), .scan_en(scan_en), .gclk(word_clock));
+
+    always_ff @(posedge word_clock) begin
+      tens_word[macro] <= tens_sram_rdata[macro];
+    end
+  end
+
+  // Consumers per role: template pixel x at u = SPACE x + 6, tensor pixel p at u = SPACE p + TENS_USE.
+  // With two lanes the tensors of columns 62 and 63 of the pass before come at u = 10 and 12.
+  localparam int TENS_USE = MERGED ? 14 : 12;
+
+  logic [1:0] [7:0] tmpl_position;
+  logic [1:0] [3:0] tens_position;
+  logic [1:0]       tmpl_parity;
+  logic [1:0] [1:0] tens_base;
+  logic             tick;
+
+  always_ff @(posedge clk) begin
+    tick <= !tick;
+    for (int parity = 0; parity < 2; parity++) begin
+      if (record_valid[parity] && record_q[parity] == 9'h1FF) begin
+        tick <= 1'b0;
       end
+    end
+    for (int role = 0; role < 2; role++) begin
+      if (!MERGED || tick != role[0]) begin
+        tmpl_position[role] <= {tmpl_position[role][6:0], tmpl_position[role][7]};
+        tens_position[role] <= {tens_position[role][2:0], tens_position[role][3]};
+      end
+      for (int parity = 0; parity < 2; parity++) begin
+        logic signed [9:0] u;
+        u = 10'($signed(record_q[parity])) - 10'(SKEW * role);
+        if (record_valid[parity] && u == 10'sd5) begin
+          tmpl_position[role] <= 8'd1;
+          tmpl_parity[role] <= parity[0];
+        end
+        if (record_valid[parity] && u == 10'(TENS_USE - 1)) begin
+          tens_position[role] <= 4'd1;
+          tens_base[role] <= record_row[parity][1:0];
+        end
+        if (MERGED && record_valid[parity] && u == 10'sd9) begin
+          tens_position[role] <= 4'd4;
+          tens_base[role] <= record_row[!parity][1:0];
+        end
+      end
+    end
+  end
+
+  // Select with one-hot positions, so that a pixel reaches its lane through one AND-OR level
+  logic [1:0][1:0][31:0] tmpl_pixel;
+  logic [3:0][1:0][63:0] tens_pixel;
+
+  always_comb begin
+    for (int role = 0; role < 2; role++) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        tmpl_pixel[macro][role] = '0;
+        for (int pixel = 0; pixel < 8; pixel++) begin
+          tmpl_pixel[macro][role] |= tmpl_word[macro][role][32 * pixel +: 32] & {32{tmpl_position[role][pixel]}};
+        end
+      end
+      for (int macro = 0; macro < 4; macro++) begin
+        tens_pixel[macro][role] = '0;
+        for (int pixel = 0; pixel < 4; pixel++) begin
+          tens_pixel[macro][role] |= tens_word[macro][64 * pixel +: 64] & {64{tens_position[role][pixel]}};
+        end
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+    if (MERGED) begin : iterations
+      assign lane_tmpl[lane] = tick ? tmpl_pixel[tmpl_parity[1] ^ lane[0]][1] : tmpl_pixel[tmpl_parity[0] ^ lane[0]][0];
+      assign lane_tens[lane] = tick ? tens_pixel[2'(tens_base[1] + 2'(lane) + 2'd0)][1]
+                                    : tens_pixel[2'(tens_base[0] + 2'(lane) + 2'd2)][0];
+    end else begin : pairs
+      assign lane_tmpl[lane] = tmpl_pixel[tmpl_parity[lane / 2] ^ lane[0]][lane / 2];
+      assign lane_tens[lane] = tens_pixel[2'(tens_base[lane / 2] + 2'(lane) + 2'd2)][lane / 2];
     end
   end
 
@@ -278,10 +345,10 @@ module ofe_sequencer_table #(
       tens_passes_done <= '0;
     end else begin
       for (int parity = 0; parity < 2; parity++) begin
-        if (record_valid[parity] && record_rel[parity] == 10'sd64) begin
+        if (record_valid[parity] && record_q[parity] == 9'(TMPL_DONE)) begin
           tmpl_passes_done <= record_row[parity] + 13'd1;
         end
-        if (record_valid[parity] && record_rel[parity] == 10'sd72) begin
+        if (record_valid[parity] && record_q[parity] == 9'(TENS_DONE)) begin
           tens_passes_done <= record_row[parity] + 13'd1;
         end
       end
@@ -290,5 +357,19 @@ module ofe_sequencer_table #(
 
   assign tmpl_row_limit = tmpl_passes_done + 13'd7;
   assign tens_row_limit = tens_passes_done + 13'd5;
+
+`ifndef SYNTHESIS
+  // Check that each macro serves one lane read at a time
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int macro = 0; macro < 2; macro++) begin
+        assert (tmpl_hits[macro] <= 2'd1) else $error("table: two template reads on macro %0d", macro);
+      end
+      for (int macro = 0; macro < 4; macro++) begin
+        assert (tens_hits[macro] <= 2'd1) else $error("table: two tensor reads on macro %0d", macro);
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
 # Core smoke runs in Verilator
 #
-# Usage: tests/unit/core/run_core.sh [CASE[:STALL_PERCENT] ...]
+# Usage: [LANES=2] tests/unit/core/run_core.sh [CASE[:STALL_PERCENT] ...]
 # A case named reach=N runs case small with REACH N and checks only the slot assertions.
+# LANES selects the build's lane count (4 by default).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$root/build/core/smoke}
 jobs=${JOBS:-4}
+lanes=${LANES:-4}
 cases=${*:-small workload}
 mkdir -p "$build"
 
@@ -20,9 +22,9 @@ done < "$root/rtl/files.f"
 sources+=("$root/tests/unit/core/clock_gate_model.sv" "$root/tb/models/fakeram7_256x32.sv"
           "$root/tb/models/fakeram7_64x256.sv" "$root/tests/unit/core/tb_core_smoke.sv")
 
-echo "run_core: building in $build"
+echo "run_core: building with $lanes lanes in $build"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --assert \
-  -j "$jobs" -CFLAGS -O1 --top-module tb_core_smoke -Mdir "$build/obj" -o tb_core_smoke \
+  -j "$jobs" -CFLAGS -O1 --top-module tb_core_smoke -GLANES="$lanes" -Mdir "$build/obj" -o tb_core_smoke \
   "${sources[@]}" > "$build/build.log" 2>&1 || { echo "run_core: build failed, see $build/build.log"; exit 1; }
 
 passed=0

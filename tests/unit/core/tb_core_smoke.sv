@@ -1,6 +1,8 @@
 // Core smoke bench
 
-module tb_core_smoke;
+module tb_core_smoke #(
+  parameter int LANES = 4
+);
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -31,7 +33,7 @@ module tb_core_smoke;
   logic         ring_out_valid;
   logic  [15:0] scan_out;
 
-  ofe dut (
+  ofe #(.LANES(LANES)) dut (
     .pix_in_data    (pix_in_data),
     .pix_in_valid   (pix_in_valid),
     .pix_in_ready   (pix_in_ready),
@@ -344,21 +346,11 @@ module tb_core_smoke;
       if (dut.u_flow.load_valid && dut.u_flow.load_ready) begin
         compare_word("load", 0, int'(dut.u_flow.load_row), int'(dut.u_flow.load_word), dut.u_flow.load_data);
       end
-      if (dut.u_flow.write_now[0]) begin
-        compare_word("lane 0", 1, int'(dut.u_flow.lanes[0].write_row), int'(dut.u_flow.lanes[0].write_slot[5:3]),
-                     dut.u_flow.write_data[0]);
-      end
-      if (dut.u_flow.write_now[1]) begin
-        compare_word("lane 1", 2, int'(dut.u_flow.lanes[1].write_row), int'(dut.u_flow.lanes[1].write_slot[5:3]),
-                     dut.u_flow.write_data[1]);
-      end
-      if (dut.u_flow.write_now[2]) begin
-        compare_word("lane 2", 3, int'(dut.u_flow.lanes[2].write_row), int'(dut.u_flow.lanes[2].write_slot[5:3]),
-                     dut.u_flow.write_data[2]);
-      end
-      if (dut.u_flow.write_now[3]) begin
-        compare_word("lane 3", 4, int'(dut.u_flow.lanes[3].write_row), int'(dut.u_flow.lanes[3].write_slot[5:3]),
-                     dut.u_flow.write_data[3]);
+      for (int macro = 0; macro < 2; macro++) begin
+        if (dut.flow_sram_ce[macro] && dut.flow_sram_we[macro] && dut.u_flow.write_any[macro]) begin
+          compare_word($sformatf("stream %0d", dut.u_flow.write_stream[macro]), int'(dut.u_flow.write_stream[macro]) + 1,
+                       int'(dut.u_flow.write_row[macro]), int'(dut.u_flow.write_index[macro]), dut.flow_sram_wdata[macro]);
+        end
       end
     end
   end
@@ -381,6 +373,10 @@ module tb_core_smoke;
   int  slot_x [4][16];
   int  slot_row [4][16];
   bit  slot_on [4][16];
+  int  slot_dx [4][16];
+  int  slot_dy [4][16];
+  int  slot_stream [4][16];
+  int  slot_base [4];
 
   function automatic void compare_pixel(input string what, input int lane, input int x, input int row,
                                         input logic [63:0] value, input logic [63:0] expected);
@@ -395,19 +391,26 @@ module tb_core_smoke;
 
   always @(posedge core_clk) begin
     if (check_inputs) begin
-      for (int lane = 0; lane < 4; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         for (int age = 15; age > 0; age--) begin
+          slot_stream[lane][age] = slot_stream[lane][age - 1];
           slot_x[lane][age] = slot_x[lane][age - 1];
           slot_row[lane][age] = slot_row[lane][age - 1];
           slot_on[lane][age] = slot_on[lane][age - 1];
+          slot_dx[lane][age] = slot_dx[lane][age - 1];
+          slot_dy[lane][age] = slot_dy[lane][age - 1];
         end
         slot_on[lane][0] = dut.lane_pixel_valid[lane];
         slot_x[lane][0] = int'(dut.lane_pixel_x[lane]);
-        if (dut.lane_pass_start[lane]) slot_row[lane][0] = int'($signed(dut.lane_row_y[lane]));
-        else slot_row[lane][0] = slot_row[lane][1];
+        // With two lanes, iteration 1 of a lane works six rows behind its iteration 0
+        if (dut.lane_pass_start[lane]) slot_base[lane] = int'($signed(dut.lane_row_y[lane]));
+        slot_stream[lane][0] = lane + LANES * int'(dut.lane_pixel_iteration[lane]);
+        slot_row[lane][0] = slot_base[lane] - 6 * int'(dut.lane_pixel_iteration[lane]);
+        slot_dx[lane][0] = dut.lane_pass_start[lane] ? int'($signed(dut.lane_dx[lane])) : slot_dx[lane][1];
+        slot_dy[lane][0] = dut.lane_pass_start[lane] ? int'($signed(dut.lane_dy[lane])) : slot_dy[lane][1];
         if (slot_on[lane][0] && slot_x[lane][0] < 64 && slot_row[lane][0] >= 0 && slot_row[lane][0] < strip_rows) begin
           compare_pixel("flow_in", lane, slot_x[lane][0], slot_row[lane][0], 64'(dut.lane_flow[lane]),
-            64'(iteration[strip_base + (lane * strip_rows + slot_row[lane][0]) * 8 + slot_x[lane][0] / 8][32 * (slot_x[lane][0] % 8) +: 32]));
+            64'(iteration[strip_base + (slot_stream[lane][0] * strip_rows + slot_row[lane][0]) * 8 + slot_x[lane][0] / 8][32 * (slot_x[lane][0] % 8) +: 32]));
         end
         if (slot_on[lane][4] && slot_x[lane][4] < strip_width_now && slot_row[lane][4] >= 0 && slot_row[lane][4] < strip_rows) begin
           logic [31:0] pixel_flow;
@@ -416,7 +419,7 @@ module tb_core_smoke;
           int          sample_x;
           int          sample_y;
           logic [39:0] quad;
-          pixel_flow = iteration[strip_base + (lane * strip_rows + slot_row[lane][4]) * 8 + slot_x[lane][4] / 8][32 * (slot_x[lane][4] % 8) +: 32];
+          pixel_flow = iteration[strip_base + (slot_stream[lane][4] * strip_rows + slot_row[lane][4]) * 8 + slot_x[lane][4] / 8][32 * (slot_x[lane][4] % 8) +: 32];
           position_x = 32 * (int'(dut.u_sequencer.strip_x0) + slot_x[lane][4]) + int'($signed(pixel_flow[15:0]));
           position_y = 32 * slot_row[lane][4] + int'($signed(pixel_flow[31:16]));
           sample_x = (position_x >>> 5) - (int'(dut.u_sequencer.strip_x0) - 32 + int'(dut.origin_x));
@@ -433,10 +436,10 @@ module tb_core_smoke;
             end
           end
           if (!$isunknown(quad) && dut.lane_rf_quad[lane] !== quad && input_errors < 12
-              && (position_x >>> 5) - int'(dut.u_sequencer.strip_x0) - slot_x[lane][4] - int'($signed(dut.lane_dx[lane])) <= int'(dut.reach)
-              && (position_x >>> 5) - int'(dut.u_sequencer.strip_x0) - slot_x[lane][4] - int'($signed(dut.lane_dx[lane])) >= -int'(dut.reach)
-              && (position_y >>> 5) - slot_row[lane][4] - int'($signed(dut.lane_dy[lane])) <= 2
-              && (position_y >>> 5) - slot_row[lane][4] - int'($signed(dut.lane_dy[lane])) >= -2) begin
+              && (position_x >>> 5) - int'(dut.u_sequencer.strip_x0) - slot_x[lane][4] - slot_dx[lane][4] <= int'(dut.reach)
+              && (position_x >>> 5) - int'(dut.u_sequencer.strip_x0) - slot_x[lane][4] - slot_dx[lane][4] >= -int'(dut.reach)
+              && (position_y >>> 5) - slot_row[lane][4] - slot_dy[lane][4] <= 2
+              && (position_y >>> 5) - slot_row[lane][4] - slot_dy[lane][4] >= -2) begin
             $display("tb_core_smoke: cycle %0d lane %0d quad pixel %0d row %0d is %h, expected %h (flow %h)", cycle, lane,
                      slot_x[lane][4], slot_row[lane][4], dut.lane_rf_quad[lane], quad, pixel_flow);
             input_errors++;
@@ -452,7 +455,7 @@ module tb_core_smoke;
         end
         if (slot_on[lane][12] && slot_x[lane][12] >= 2 && slot_row[lane][12] >= 2 && slot_row[lane][12] - 2 < strip_rows) begin
           compare_pixel("old_flow_in", lane, slot_x[lane][12] - 2, slot_row[lane][12] - 2, 64'(dut.lane_old_flow[lane]),
-            64'(iteration[strip_base + (lane * strip_rows + slot_row[lane][12] - 2) * 8 + (slot_x[lane][12] - 2) / 8][32 * ((slot_x[lane][12] - 2) % 8) +: 32]));
+            64'(iteration[strip_base + (slot_stream[lane][12] * strip_rows + slot_row[lane][12] - 2) * 8 + (slot_x[lane][12] - 2) / 8][32 * ((slot_x[lane][12] - 2) % 8) +: 32]));
         end
       end
     end
@@ -467,7 +470,7 @@ module tb_core_smoke;
 
   always @(posedge core_clk) begin
     if (check_inputs) begin
-      if (dut.u_sequencer.pass_commit) begin
+      if (dut.u_sequencer.pass_commit && !dut.u_sequencer.pass_mini) begin
         fill_pass.push_back(int'(dut.u_sequencer.pass_row));
         fill_dxc.push_back(int'($signed(dut.u_sequencer.pass_dxc)));
         fill_dyc.push_back(int'($signed(dut.u_sequencer.pass_dyc)));
