@@ -93,6 +93,9 @@ module ofe #(
 
   // Sequencer
   logic        strip_start;
+  logic        unit_start;
+  logic        seed_start;
+  logic [12:0] stream_rows;
   logic        strip_level3;
   logic [11:0] strip_x0;
   logic  [6:0] strip_width;
@@ -165,6 +168,9 @@ module ofe #(
     .stat_sat         (stat_sat),
     .stat_frames      (stat_frames),
     .strip_start      (strip_start),
+    .unit_start       (unit_start),
+    .seed_start       (seed_start),
+    .stream_rows      (stream_rows),
     .strip_level3     (strip_level3),
     .strip_x0         (strip_x0),
     .strip_width      (strip_width),
@@ -257,10 +263,10 @@ module ofe #(
     .clk              (loader_clk),
     .rst              (rst),
     .scan_en          (scan_en),
-    .strip_start      (strip_start),
+    .strip_start      (unit_start),
     .strip_level3     (strip_level3),
     .strip_width      (strip_width),
-    .level_rows       (level_rows),
+    .level_rows       (stream_rows),
     .reach            (reach),
     .origin_x         (origin_x),
     .origin_y         (origin_y),
@@ -310,7 +316,7 @@ module ofe #(
     .clk          (seed_clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .strip_start  (strip_start && strip_level3),
+    .strip_start  (seed_start),
     .strip_x0     (10'(strip_x0)),
     .strip_width  (strip_width),
     .strip_rows   (12'(unit_rows)),
@@ -346,7 +352,7 @@ module ofe #(
     .clk            (tensor_clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .strip_start    (strip_start),
+    .strip_start    (unit_start),
     .strip_width    (strip_width),
     .level_rows     (12'(unit_rows)),
     .lambda         (lambda),
@@ -563,7 +569,7 @@ module ofe #(
     .scan_en          (scan_en),
     .strip_start      (strip_start),
     .strip_width      (strip_width),
-    .level_rows       (level_rows),
+    .level_rows       (stream_rows),
     .rows_final       (rows_final),
     .drain_valid      (drain_valid),
     .drain_row        (drain_row),

@@ -81,9 +81,13 @@ module ofe_flow_writer (
     ofe_clock_gate u_gate (.clk(clk), .enable(drain_data_valid && put_index == index[0]), .scan_en(scan_en),
                            .gclk(entry_clock));
 
+    logic [255:0] held;
+
     always_ff @(posedge entry_clock) begin
-      entry[index] <= drain_data;
+      held <= drain_data;
     end
+
+    assign entry[index] = held;
   end
 
   // Send ws / 2 beats per row, four per word

@@ -97,9 +97,13 @@ module ofe_loader (
     ofe_clock_gate u_gate (.clk(clk), .enable(pix_put && pix_put_index == entry[0]), .scan_en(scan_en),
                            .gclk(entry_clock));
 
+    logic [119:0] held;
+
     always_ff @(posedge entry_clock) begin
-      pix_entry[entry] <= pix_in_data[119:0];
+      held <= pix_in_data[119:0];
     end
+
+    assign pix_entry[entry] = held;
   end
 
   // Track pairs of 11 band and 6 template beats
@@ -190,8 +194,9 @@ module ofe_loader (
   logic             cflow_put;
   logic             cflow_take;
   logic      [63:0] cflow_head;
-  logic      [12:0] cflow_rows;
-  logic       [3:0] cflow_beat;
+  logic      [16:0] cflow_beats;
+  logic             cflow_counted;
+  logic      [16:0] cflow_total;
   logic             cflow_open;
 
   assign cflow_put = cflow_in_valid && cflow_in_ready;
@@ -203,16 +208,14 @@ module ofe_loader (
       cflow_put_index <= 1'b0;
       cflow_get_index <= 1'b0;
       cflow_in_ready <= 1'b0;
-      cflow_rows <= '0;
-      cflow_beat <= '0;
+      cflow_beats <= '0;
+      cflow_counted <= 1'b0;
     end else begin
       cflow_count <= cflow_count + 2'(cflow_put) - 2'(cflow_take);
+      cflow_counted <= cflow_put;
+      cflow_beats <= cflow_beats + 17'(cflow_counted);
       if (cflow_put) begin
         cflow_put_index <= !cflow_put_index;
-        cflow_beat <= cflow_beat + 4'd1;
-        if (cflow_beat == 4'd15) begin
-          cflow_rows <= cflow_rows + 13'd1;
-        end
       end
       if (cflow_take) begin
         cflow_get_index <= !cflow_get_index;
@@ -227,12 +230,23 @@ module ofe_loader (
     ofe_clock_gate u_gate (.clk(clk), .enable(cflow_put && cflow_put_index == entry[0]), .scan_en(scan_en),
                            .gclk(entry_clock));
 
+    logic [63:0] held;
+
     always_ff @(posedge entry_clock) begin
-      cflow_entry[entry] <= cflow_in_data;
+      held <= cflow_in_data;
     end
+
+    assign cflow_entry[entry] = held;
   end
 
-  assign cflow_open = strip_active && !strip_level3 && cflow_rows + 13'(cflow_in_ready && cflow_beat == 4'd15) != level_rows;
+  // Beats are counted a cycle after they arrive, so that the port's valid reaches only one flip-flop.
+  // The beat in flight and one more at the present ready count as taken.
+  always_ff @(posedge clk) begin
+    cflow_total <= {level_rows, 4'd0};
+  end
+
+  assign cflow_open = strip_active && !strip_level3
+                      && cflow_beats + 17'(cflow_counted) + 17'(cflow_in_ready) < cflow_total;
 
   // Double the coarser flow: beat b holds coarse columns 2b and 2b + 1, pixels 4b to 4b + 3
   function automatic logic [15:0] double16(input logic [15:0] value);
@@ -317,9 +331,13 @@ module ofe_loader (
     ofe_clock_gate u_gate (.clk(clk), .enable(seed_take || (cflow_take && slot_half == half[0])), .scan_en(scan_en),
                            .gclk(half_clock));
 
+    logic [127:0] held;
+
     always_ff @(posedge half_clock) begin
-      slot_data[128 * half +: 128] <= strip_level3 ? seed_word_data[128 * half +: 128] : upsample(cflow_head);
+      held <= strip_level3 ? seed_word_data[128 * half +: 128] : upsample(cflow_head);
     end
+
+    assign slot_data[128 * half +: 128] = held;
   end
 
   assign load_valid = slot_full && row_open;
@@ -344,14 +362,11 @@ module ofe_loader (
   logic signed [11:0] dy_rounded;
   logic              offset_push;
 
+  // rnd(v, 5) with ties away from zero is (v + 16) >> 5 for v >= 0 and (v + 15) >> 5 below zero
   function automatic logic signed [11:0] round32(input logic [15:0] value);
-    logic signed [15:0] flow;
-    logic        [15:0] magnitude;
-    logic        [10:0] rounded;
-    flow = signed'(value);
-    magnitude = flow[15] ? 16'(-flow) : 16'(flow);
-    rounded = 11'((17'(magnitude) + 17'd16) >> 5);
-    return flow[15] ? -12'(rounded) : 12'(rounded);
+    logic signed [16:0] biased;
+    biased = 17'($signed(value)) + 17'sd16 - 17'(value[15]);
+    return 12'(biased >>> 5);
   endfunction
 
   assign centre = 6'(strip_width >> 1);
@@ -365,10 +380,16 @@ module ofe_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      centre_flow <= load_data[32 * centre[2:0] +: 32];
-    end
+  // Take the centre pixel while its word waits in the slot, so that the macro's grant does not reach it
+  logic centre_waiting;
+  logic centre_clock;
+
+  assign centre_waiting = slot_full && slot_word == centre[5:3];
+
+  ofe_clock_gate u_centre_gate (.clk(clk), .enable(centre_waiting), .scan_en(scan_en), .gclk(centre_clock));
+
+  always_ff @(posedge centre_clock) begin
+    centre_flow <= slot_data[32 * centre[2:0] +: 32];
   end
 
   // Round, take the origin off and clamp, one step per cycle
@@ -457,9 +478,13 @@ module ofe_loader (
     ofe_clock_gate u_gate (.clk(clk), .enable(offset_clamp && offset_put_index == 4'(entry)), .scan_en(scan_en),
                            .gclk(entry_clock));
 
+    logic [11:0] held;
+
     always_ff @(posedge entry_clock) begin
-      offset_entry[entry] <= {push_clamped, push_dyc, push_dxc};
+      held <= {push_clamped, push_dyc, push_dxc};
     end
+
+    assign offset_entry[entry] = held;
   end
 
   assign offset_valid = offset_count != '0;

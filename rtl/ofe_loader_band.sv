@@ -96,9 +96,13 @@ module ofe_loader_band #(
       .gclk    (write_clock)
     );
 
+    logic [119:0] beat;
+
     always_ff @(posedge write_clock) begin
-      beat_store[entry] <= beat_data;
+      beat <= beat_data;
     end
+
+    assign beat_store[entry] = beat;
   end
 
   // Write one word of each pair in flight whenever its macro has a free slot

@@ -30,6 +30,9 @@ module ofe_sequencer #(
   output logic                    [6:0] strip_width,
   output logic                   [12:0] level_rows,
   output logic                   [12:0] unit_rows,        // copy for the seed and tensor units
+  output logic                          unit_start,       // copy for the loader, seed and tensor units
+  output logic                          seed_start,       // strip start at level 3
+  output logic                   [12:0] stream_rows,      // copy for the loader and the flow writer
   output logic                   [15:0] lambda,
   output logic                    [3:0] reach,
   output logic signed             [7:0] origin_x,
@@ -148,11 +151,15 @@ module ofe_sequencer #(
       core_busy <= 1'b0;
       core_idle <= 1'b0;
       strip_start <= 1'b0;
+      unit_start <= 1'b0;
+      seed_start <= 1'b0;
       strip_done <= 1'b0;
       stat_frames <= '0;
       level <= 2'd3;
     end else begin
       strip_start <= 1'b0;
+      unit_start <= 1'b0;
+      seed_start <= 1'b0;
       strip_done <= 1'b0;
       core_idle <= state == IDLE && !(cfg_load && cfg_start);
       case (state)
@@ -168,6 +175,7 @@ module ofe_sequencer #(
           level_width <= 13'(frame_width >> level);
           level_rows <= 13'(frame_height >> level);
           unit_rows <= 13'(frame_height >> level);
+          stream_rows <= 13'(frame_height >> level);
           origin_x <= frame_origin[16 * level +: 8];
           origin_y <= frame_origin[16 * level + 8 +: 8];
           strip_level3 <= level == 2'd3;
@@ -177,6 +185,8 @@ module ofe_sequencer #(
           strip_width <= (strip_rest >= 13'd64) ? 7'd64 : 7'(strip_rest);
           pass_last <= level_rows + (MERGED ? 13'd11 : 13'd10);
           strip_start <= 1'b1;
+          unit_start <= 1'b1;
+          seed_start <= strip_level3;
           state <= PASSES;
         end
         PASSES: begin

@@ -201,14 +201,20 @@ module ofe_sequencer_fill #(
   logic             commit_seen;
   logic             commit_parity;
 
-  // Reads of a pass start two cycles after its commit, once its fields are registered
+  // Reads of a pass start three cycles after its commit, once its fields and block bases are registered
+  logic commit_early;
+  logic parity_early;
+
   always_ff @(posedge clk) begin
     if (rst || strip_start) begin
+      commit_early <= 1'b0;
       commit_seen <= 1'b0;
     end else begin
-      commit_seen <= fill_commit;
+      commit_early <= fill_commit;
+      commit_seen <= commit_early;
     end
-    commit_parity <= pass_row[0];
+    parity_early <= pass_row[0];
+    commit_parity <= parity_early;
   end
 
   // The read of the next cycle is decided now, against the column four cycles after it
@@ -221,9 +227,11 @@ module ofe_sequencer_fill #(
   logic             next_late;
   logic             next_open;
 
+  logic read_last;
+
   always_comb begin
     logic last;
-    last = read_group == record_last_group[read_parity];
+    last = read_last;
     next_parity = read_parity;
     next_group = read_group;
     next_half = read_half;
@@ -270,20 +278,31 @@ module ofe_sequencer_fill #(
       read_now <= next_read;
     end
     read_late <= next_late;
+    read_last <= next_group == record_last_group[next_parity];
   end
 
   // Macro m holds window rows w and w + 8 with w = (m - rotate) mod 8, in block (slot / 8 + half +
-  // (m < rotate)) mod 5 of 43 words.
-  logic [7:0] [7:0] read_addr;
+  // (m < rotate)) mod 5 of 43 words. The three block bases of each record are registered.
+  logic [1:0][2:0][7:0] record_base;
+  logic [7:0]     [7:0] read_addr;
+
+  always_ff @(posedge clk) begin
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int step = 0; step < 3; step++) begin
+        logic [2:0] block;
+        block = record_block[parity] + 3'(step);
+        if (block >= 3'd5) begin
+          block = block - 3'd5;
+        end
+        record_base[parity][step] <= 8'(9'(block) * 9'd43 + 9'(record_word[parity]));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int macro = 0; macro < 8; macro++) begin
-      logic [2:0] block;
-      block = record_block[next_parity] + 3'(next_half) + 3'(macro < record_rotate[next_parity]);
-      if (block >= 3'd5) begin
-        block = block - 3'd5;
-      end
-      read_addr[macro] <= 8'(9'(block) * 9'd43 + 9'(record_word[next_parity]) + 9'(next_group));
+      read_addr[macro] <= record_base[next_parity][2'(next_half) + 2'(macro < record_rotate[next_parity])]
+                          + 8'(next_group);
     end
   end
 
@@ -329,11 +348,15 @@ module ofe_sequencer_fill #(
 
       ofe_clock_gate u_gate (.clk(clk), .enable(load), .scan_en(scan_en), .gclk(word_clock));
 
+      logic [7:0][29:0] held;
+
       always_ff @(posedge word_clock) begin
         for (int macro = 0; macro < 8; macro++) begin
-          bank_word[bank][half][macro] <= band_sram_rdata[macro][29:0];
+          held[macro] <= band_sram_rdata[macro][29:0];
         end
       end
+
+      assign bank_word[bank][half] = held;
     end
   end
 

@@ -118,9 +118,12 @@ module ofe_sequencer_flow #(
   end
 
   // Slot table: for record p, macro m and role r the stream is 2r + (m ^ p), and u = q - SKEW r.
-  // Writes are fixed at u = 8i + 24. A warp read takes u = 8i - 3 or, with the first pixel taken from
-  // the macro output, 8i - 2; an old read takes 8j + 11 or 8j + 12, and word 0 may come from u = 2 once
-  // the other pass has finished with the register. The table is decoded a cycle ahead.
+  // Writes are fixed, at u = 8i + 24 (four lanes) or 16i + 33 (two lanes, with word 7 at u = 17 of
+  // the next pass). A warp read takes u = PERIOD i - 3 or, with the first pixel taken from the macro
+  // output, PERIOD i - 2; an old read takes 8j + 11 or 8j + 12 (word 0 from u = 2 once the other pass
+  // has finished with the register), or 16j + 12 to 16j + 14. Writes are granted first, then reads in
+  // their last cycle, then warp before old and role 0 before role 1, then drain and load. The table is
+  // decoded a cycle ahead.
   typedef struct packed {
     logic       on;
     logic       urgent;
@@ -165,12 +168,12 @@ module ofe_sequencer_flow #(
           stream = 2'(2 * role + (macro ^ parity));
           drained = 2'(2 * role + (macro ^ parity ^ 1));
           u = 10'($signed(next_q[parity])) - 10'(SKEW * role);
-          u_other = 10'($signed(next_q[!parity])) - 10'(SKEW * role);
-          old_free = !next_valid[!parity] || u_other >= 10'sd75;
+          u_other = 10'($signed(next_q[1 - parity])) - 10'(SKEW * role);
+          old_free = !next_valid[1 - parity] || u_other >= 10'sd75;
 
           // Write of word (u - WRITE_FIRST) / PERIOD; with two lanes word 7 waits for the next pass
           v = u - 10'(WRITE_FIRST);
-          drain = MERGED && u == 10'(DRAIN_WRITE) && next_valid[!parity] && old_inside[!parity][drained]
+          drain = MERGED && u == 10'(DRAIN_WRITE) && next_valid[1 - parity] && old_inside[1 - parity][drained]
                   && last_word == 3'd7;
           write_drain[parity][macro][role] <= drain;
           write_word[parity][macro][role] <= drain ? 3'd7 : 3'(v >>> SHIFT);
@@ -178,7 +181,7 @@ module ofe_sequencer_flow #(
                                             || (next_valid[parity] && old_inside[parity][stream] && v >= 0
                                                 && (v & 10'(PERIOD - 1)) == 0 && 6'(v >>> SHIFT) <= 6'(last_word)
                                                 && !(MERGED && (v >>> SHIFT) == 10'sd7));
-          write_bank[parity][macro][role] <= drain ? old_bank[!parity][drained] : old_bank[parity][stream];
+          write_bank[parity][macro][role] <= drain ? old_bank[1 - parity][drained] : old_bank[parity][stream];
 
           // Warp read of word (u + 3) / PERIOD, at 3 or 2 cycles before its first pixel
           v = u + 10'sd3;
@@ -438,13 +441,19 @@ module ofe_sequencer_flow #(
       ofe_clock_gate u_warp_gate (.clk(clk), .enable(warp_load), .scan_en(scan_en), .gclk(warp_clock));
       ofe_clock_gate u_old_gate (.clk(clk), .enable(old_load), .scan_en(scan_en), .gclk(old_clock));
 
+      logic [255:0] warp_held;
+      logic [255:0] old_held;
+
       always_ff @(posedge warp_clock) begin
-        warp_word[macro][role] <= flow_sram_rdata[macro];
+        warp_held <= flow_sram_rdata[macro];
       end
 
       always_ff @(posedge old_clock) begin
-        old_word[macro][role] <= flow_sram_rdata[macro];
+        old_held <= flow_sram_rdata[macro];
       end
+
+      assign warp_word[macro][role] = warp_held;
+      assign old_word[macro][role] = old_held;
 
       // A read in its last cycle returns with the word's first pixel already due
       always_comb begin
@@ -537,11 +546,11 @@ module ofe_sequencer_flow #(
       rows_final <= '0;
     end else begin
       for (int parity = 0; parity < 2; parity++) begin
-        if (write_now[parity][!parity][1] && !write_drain[parity][!parity][1] && write_word[parity][!parity][1] == last_word) begin
+        if (write_now[parity][1 - parity][1] && !write_drain[parity][1 - parity][1] && write_word[parity][1 - parity][1] == last_word) begin
           rows_final <= record_row[parity] - 13'd10;
         end
         if (write_now[parity][parity][1] && write_drain[parity][parity][1]) begin
-          rows_final <= record_row[!parity] - 13'd10;
+          rows_final <= record_row[1 - parity] - 13'd10;
         end
       end
     end
@@ -615,7 +624,7 @@ module ofe_sequencer_flow #(
               else $error("flow: old read missed, pass parity %0d macro %0d role %0d", parity, macro, role);
             // Check that the writes of a macro never meet
             assert (!write_now[parity][macro][role]
-                    || !(write_now[!parity][macro][0] || write_now[!parity][macro][1] || write_now[parity][macro][!role]))
+                    || !(write_now[1 - parity][macro][0] || write_now[1 - parity][macro][1] || write_now[parity][macro][1 - role]))
               else $error("flow: two writes on macro %0d", macro);
             if (write_now[parity][macro][role] && !write_drain[parity][macro][role]) begin
               // Check the old read to write interval

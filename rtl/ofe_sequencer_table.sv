@@ -55,7 +55,7 @@ module ofe_sequencer_table #(
   localparam int SPACE = MERGED ? 2 : 1;
   localparam int WORD_SHIFT = MERGED ? 4 : 3;
   localparam int QUAD_SHIFT = MERGED ? 3 : 2;
-  localparam int TMPL_READ = 3;
+  localparam int TMPL_READ = 2;
   localparam int TENS_READ = MERGED ? 11 : 9;
   localparam int TMPL_DONE = MERGED ? 120 : 64;
   localparam int TENS_DONE = MERGED ? 136 : 72;
@@ -70,6 +70,7 @@ module ofe_sequencer_table #(
   logic       [1:0] record_valid;
   logic [1:0][12:0] record_row;
   logic [1:0] [8:0] record_q;
+  logic [1:0] [8:0] record_ahead;
   logic [1:0] [3:0] tmpl_inside;
   logic [1:0] [3:0] tens_inside;
   logic [1:0][3:0][2:0] tmpl_bank;
@@ -89,6 +90,7 @@ module ofe_sequencer_table #(
       if (pass_commit && pass_row[0] == parity[0]) begin
         record_row[parity] <= pass_row;
         record_q[parity] <= 9'd1 - 9'(COMMIT_LEAD + 1) - 9'(2 * reach);
+        record_ahead[parity] <= 9'd3 - 9'(COMMIT_LEAD + 1) - 9'(2 * reach);
         for (int stream = 0; stream < 4; stream++) begin
           logic signed [13:0] tmpl_row;
           logic signed [13:0] tens_row;
@@ -100,13 +102,18 @@ module ofe_sequencer_table #(
           tens_bank[parity][stream] <= tens_row[3:2];
           tens_macro_of[parity][stream] <= tens_row[1:0];
         end
-      end else if (record_q[parity] != 9'd255) begin
-        record_q[parity] <= record_q[parity] + 9'd1;
+      end else begin
+        if (record_q[parity] != 9'd255) begin
+          record_q[parity] <= record_q[parity] + 9'd1;
+        end
+        if (record_ahead[parity] != 9'd255) begin
+          record_ahead[parity] <= record_ahead[parity] + 9'd1;
+        end
       end
     end
   end
 
-  // Lane reads: template word i at u = 8i + 3 on macro (R + s) mod 2, tensor quad j at u = 4j + 9 on
+  // Lane reads: template word i at u = 8i + 2 on macro (R + s) mod 2, tensor quad j at u = 4j + 9 on
   // macro (R + s + 2) mod 4, with u = q - SKEW r for stream s of role r. Two passes never read together.
   logic [1:0]       tmpl_read;
   logic [1:0] [5:0] tmpl_read_addr;
@@ -120,7 +127,7 @@ module ofe_sequencer_table #(
 
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
-      next_q[parity] = (record_q[parity] == 9'd255) ? record_q[parity] : record_q[parity] + 9'd1;
+      next_q[parity] = record_ahead[parity];
     end
   end
 
@@ -133,8 +140,16 @@ module ofe_sequencer_table #(
     tens_last <= 10'(TENS_READ) + 10'(4 * SPACE * last_quad);
   end
 
-  // Decode the reads a cycle ahead; a record that a commit replaces has long saturated. At most one
-  // stream hits a macro, so the fields are merged by OR.
+  // Decode the reads two cycles ahead and carry them through a second register; a record that a commit
+  // replaces has long saturated. At most one stream hits a macro, so the fields are merged by OR.
+  logic [1:0]       tmpl_early;
+  logic [1:0] [5:0] tmpl_addr_early;
+  logic [1:0]       tmpl_role_early;
+  logic [3:0]       tens_early;
+  logic [3:0] [5:0] tens_addr_early;
+  logic [1:0] [1:0] tmpl_hits_early;
+  logic [3:0] [1:0] tens_hits_early;
+
   always_ff @(posedge clk) begin
     logic [1:0] [5:0] tmpl_addr_next;
     logic [1:0]       tmpl_role_next;
@@ -146,8 +161,8 @@ module ofe_sequencer_table #(
     tmpl_addr_next = '0;
     tmpl_role_next = '0;
     tens_addr_next = '0;
-    tmpl_read <= '0;
-    tens_read <= '0;
+    tmpl_early <= '0;
+    tens_early <= '0;
     for (int parity = 0; parity < 2; parity++) begin
       for (int stream = 0; stream < 4; stream++) begin
         logic signed [9:0] u;
@@ -163,23 +178,33 @@ module ofe_sequencer_table #(
         tens_hit = record_valid[parity] && tens_inside[parity][stream] && w >= 0 && u <= tens_last
                    && (w & 10'(4 * SPACE - 1)) == 0;
         if (tmpl_hit) begin
-          tmpl_read[(parity + stream) % 2] <= 1'b1;
+          tmpl_early[(parity + stream) % 2] <= 1'b1;
           tmpl_count[(parity + stream) % 2] = tmpl_count[(parity + stream) % 2] + 2'd1;
           tmpl_addr_next[(parity + stream) % 2] |= {tmpl_bank[parity][stream], 3'(v >>> WORD_SHIFT)};
           tmpl_role_next[(parity + stream) % 2] |= stream >= 2;
         end
         if (tens_hit) begin
-          tens_read[tens_macro_of[parity][stream]] <= 1'b1;
+          tens_early[tens_macro_of[parity][stream]] <= 1'b1;
           tens_count[tens_macro_of[parity][stream]] = tens_count[tens_macro_of[parity][stream]] + 2'd1;
           tens_addr_next[tens_macro_of[parity][stream]] |= {tens_bank[parity][stream], 4'(w >>> QUAD_SHIFT)};
         end
       end
     end
-    tmpl_hits <= tmpl_count;
-    tens_hits <= tens_count;
-    tmpl_read_addr <= tmpl_addr_next;
-    tmpl_read_role <= tmpl_role_next;
-    tens_read_addr <= tens_addr_next;
+    tmpl_hits_early <= tmpl_count;
+    tens_hits_early <= tens_count;
+    tmpl_addr_early <= tmpl_addr_next;
+    tmpl_role_early <= tmpl_role_next;
+    tens_addr_early <= tens_addr_next;
+  end
+
+  always_ff @(posedge clk) begin
+    tmpl_read <= tmpl_early;
+    tens_read <= tens_early;
+    tmpl_hits <= tmpl_hits_early;
+    tens_hits <= tens_hits_early;
+    tmpl_read_addr <= tmpl_addr_early;
+    tmpl_read_role <= tmpl_role_early;
+    tens_read_addr <= tens_addr_early;
   end
 
   // Tensor unit in the cycles the lanes leave free; its read data follows the grant by 2 cycles
@@ -246,9 +271,13 @@ module ofe_sequencer_table #(
 
       ofe_clock_gate u_gate (.clk(clk), .enable(load), .scan_en(scan_en), .gclk(word_clock));
 
+      logic [255:0] held;
+
       always_ff @(posedge word_clock) begin
-        tmpl_word[macro][role] <= tmpl_sram_rdata[macro];
+        held <= tmpl_sram_rdata[macro];
       end
+
+      assign tmpl_word[macro][role] = held;
     end
   end
 
@@ -257,12 +286,17 @@ module ofe_sequencer_table #(
 
     ofe_clock_gate u_gate (.clk(clk), .enable(tens_return[macro][1]), .scan_en(scan_en), .gclk(word_clock));
 
+    logic [255:0] held;
+
     always_ff @(posedge word_clock) begin
-      tens_word[macro] <= tens_sram_rdata[macro];
+      held <= tens_sram_rdata[macro];
     end
+
+    assign tens_word[macro] = held;
   end
 
-  // Consumers per role: template pixel x at u = SPACE x + 6, tensor pixel p at u = SPACE p + TENS_USE.
+  // Consumers per role: template pixel x at u = SPACE x + 6, from a register that selects it a cycle
+  // earlier, and tensor pixel p at u = SPACE p + TENS_USE.
   // With two lanes the tensors of columns 62 and 63 of the pass before come at u = 10 and 12.
   localparam int TENS_USE = MERGED ? 14 : 12;
 
@@ -280,14 +314,16 @@ module ofe_sequencer_table #(
       end
     end
     for (int role = 0; role < 2; role++) begin
-      if (!MERGED || tick != role[0]) begin
+      if (!MERGED || tick == role[0]) begin
         tmpl_position[role] <= {tmpl_position[role][6:0], tmpl_position[role][7]};
+      end
+      if (!MERGED || tick != role[0]) begin
         tens_position[role] <= {tens_position[role][2:0], tens_position[role][3]};
       end
       for (int parity = 0; parity < 2; parity++) begin
         logic signed [9:0] u;
         u = 10'($signed(record_q[parity])) - 10'(SKEW * role);
-        if (record_valid[parity] && u == 10'sd5) begin
+        if (record_valid[parity] && u == 10'sd4) begin
           tmpl_position[role] <= 8'd1;
           tmpl_parity[role] <= parity[0];
         end
@@ -297,7 +333,7 @@ module ofe_sequencer_table #(
         end
         if (MERGED && record_valid[parity] && u == 10'sd9) begin
           tens_position[role] <= 4'd4;
-          tens_base[role] <= record_row[!parity][1:0];
+          tens_base[role] <= record_row[1 - parity][1:0];
         end
       end
     end
@@ -326,11 +362,17 @@ module ofe_sequencer_table #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     if (MERGED) begin : iterations
-      assign lane_tmpl[lane] = tick ? tmpl_pixel[tmpl_parity[1] ^ lane[0]][1] : tmpl_pixel[tmpl_parity[0] ^ lane[0]][0];
+      always_ff @(posedge clk) begin
+        lane_tmpl[lane] <= tick ? tmpl_pixel[tmpl_parity[0] ^ lane[0]][0] : tmpl_pixel[tmpl_parity[1] ^ lane[0]][1];
+      end
+
       assign lane_tens[lane] = tick ? tens_pixel[2'(tens_base[1] + 2'(lane) + 2'd0)][1]
                                     : tens_pixel[2'(tens_base[0] + 2'(lane) + 2'd2)][0];
     end else begin : pairs
-      assign lane_tmpl[lane] = tmpl_pixel[tmpl_parity[lane / 2] ^ lane[0]][lane / 2];
+      always_ff @(posedge clk) begin
+        lane_tmpl[lane] <= tmpl_pixel[tmpl_parity[lane / 2] ^ lane[0]][lane / 2];
+      end
+
       assign lane_tens[lane] = tens_pixel[2'(tens_base[lane / 2] + 2'(lane) + 2'd2)][lane / 2];
     end
   end
