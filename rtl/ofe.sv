@@ -1,7 +1,7 @@
 // Bagamoyo-OFE optical-flow engine
 
 module ofe #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   // South edge
   input  logic [127:0] pix_in_data,
