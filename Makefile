@@ -18,7 +18,10 @@ SYNTH_INPUTS = rtl/files.f $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl t
 FLOORPLAN_INPUTS = $(BUILD)/synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/pins.tcl flow/scan_swap.tcl doc/pin_order.rst
 PLACE_INPUTS = $(BUILD)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl
-CTS_INPUTS = $(BUILD)/place.odb $(LAYOUT_COMMON) flow/cts.tcl
+CTS_INPUTS = $(BUILD)/place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/scan_restitch.tcl
+ROUTE_INPUTS = $(BUILD)/cts.odb $(LAYOUT_COMMON) flow/route.tcl
+ECO_INPUTS = $(BUILD)/route.odb $(LAYOUT_COMMON) flow/eco.tcl tools/routed_repair.tcl
+GDS_INPUTS = $(BUILD)/final.def scripts/make_gds.sh
 
 # Run a stage unless the content of its inputs and its command match the stamp of its last run.
 define stage
@@ -29,7 +32,7 @@ define stage
 	else \
 		rm -f $(BUILD)/$(1).stamp; \
 		echo "$(1): running, log in $(BUILD)/logs/$(1).log"; \
-		$(3) 2>&1 | tee $(BUILD)/logs/$(1).log | grep --line-buffered -E '^($(1)|scan|Error|ERROR)' ; \
+		$(3) 2>&1 | tee $(BUILD)/logs/$(1).log | grep --line-buffered -E '^($(1)|final|scan|Error|ERROR)' ; \
 		status=$${PIPESTATUS[0]}; \
 		if [ $$status -ne 0 ]; then echo "$(1): failed with status $$status"; exit $$status; fi; \
 		echo $$hash > $(BUILD)/$(1).stamp; \
@@ -37,7 +40,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts check picture equivalence clean
+.PHONY: synth floorplan place cts route eco gds check route-check layout-check picture equivalence clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH),$(BUILD)/synth.v)
@@ -50,6 +53,27 @@ place: floorplan
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(PNR) flow/cts.tcl,$(BUILD)/cts.odb)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(PNR) flow/route.tcl,$(BUILD)/route.odb)
+
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),$(PNR) flow/eco.tcl,$(BUILD)/final.odb)
+
+gds: eco
+	$(call stage,gds,$(GDS_INPUTS),scripts/make_gds.sh,$(BUILD)/final.gds)
+
+# Router DRC, unrouted nets and slack of the final layout, against the pending list
+route-check: eco
+	python3 scripts/check_route.py --timing $(BUILD)/reports/final.txt --route $(BUILD)/reports/final_route.txt \
+		--pending signoff/pending
+
+# SLVT share and utilization at each stage
+layout-check: eco
+	for stage in floorplan place cts final; do \
+		python3 scripts/check_layout.py --def $(BUILD)/$$stage.def --stage $$stage \
+			--lef-dir $(FLOW_HOME)/platforms/asap7/lef || exit 1; \
+	done
 
 check: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \

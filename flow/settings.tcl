@@ -16,8 +16,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 
 # floorplan
 # The outline is derived in the floorplan document from the synthesis of the RTL.
-set die_width 372.60
-set die_height 186.30
+set die_width 362.88
+set die_height 181.44
 set core_margin 2.16
 set macro_halo 2.0
 set north_channel 24.0
@@ -65,4 +65,16 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size 24
 set cts_max_skew 30
-set hold_margin 5
+set hold_margin 0
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+
+# routing
+set route_adjustment 0.25
+set antenna_margin 10
+set route_iterations 64
+set fill_cells {}
+foreach flavor $vt_flavors {
+    foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${master}_ASAP7_75t_$flavor
+    }
+}
