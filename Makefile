@@ -40,7 +40,8 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route eco gds check route-check layout-check picture equivalence clean
+.PHONY: synth floorplan place cts route eco gds check route-check layout-check clock-report fourstate scan-shift \
+	latency picture equivalence clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH),$(BUILD)/synth.v)
@@ -74,6 +75,27 @@ layout-check: eco
 		python3 scripts/check_layout.py --def $(BUILD)/$$stage.def --stage $$stage \
 			--lef-dir $(FLOW_HOME)/platforms/asap7/lef || exit 1; \
 	done
+
+# Clock skew and insertion delay of the final layout
+clock-report: eco
+	STAGE=final $(PNR) flow/clock_report.tcl > $(BUILD)/logs/clock_final.log 2>&1 || \
+		{ tail -8 $(BUILD)/logs/clock_final.log; exit 1; }
+	@sed -n '9,21p' $(BUILD)/reports/clock_final.txt
+
+# Reset of every control output from an unknown start, in the RTL and the final netlist
+fourstate: eco
+	tools/fourstate.sh --netlist $(BUILD)/final.v rtl netlist mutant
+
+# A pattern through every scan chain of the final netlist
+scan-shift: eco
+	tools/scan_shift.sh --netlist $(BUILD)/final.v netlist swapped
+
+# Both latency intervals, measured in the core bench at both lane counts
+latency:
+	BUILD=build/latency/core4 LANES=4 JOBS=$(THREADS) tests/unit/core/run_core.sh small workload
+	BUILD=build/latency/core2 LANES=2 JOBS=$(THREADS) tests/unit/core/run_core.sh small workload
+	python3 tests/unit/core/check_latency.py build/latency/core4/small-0.log build/latency/core4/workload-0.log \
+		build/latency/core2/small-0.log build/latency/core2/workload-0.log
 
 check: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \

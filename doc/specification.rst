@@ -177,12 +177,14 @@ columns ``-r`` to ``64 + r`` of the pass's window, one per cycle, and the lanes 
 columns of update drain. The reach ``r`` is the ``REACH`` register, with 15 taken as 14: a pixel needs
 ``2r + 2`` columns at once, and the 32-column file, written one column per cycle and read one cycle after
 the write, can hold them for a read only up to ``r = 14``.
-With two lanes ``P`` is at most ``128 + max(0, 4r - 28)``. A 4K frame has 172,260 rows in its
-strips (one pass each) and 113 strips, so with ``S`` the cycles that a strip takes beyond ``Hn P``
-(preload, the eleven passes of wavefront fill and drain, and the last drain) the frame takes
-``(172,260 P + 113 S) LANES / 4`` cycles, which must not exceed 12,375,000 (one 4K120 frame at
-1.485 GHz). At ``r = 2`` this allows ``S`` up to 4,300 cycles. At ``r = 3`` it allows 1,279, less
-than the eleven extra passes and the preload take, so ``r`` must be 2 or less at 4K120.
+With two lanes ``P`` is 128 up to ``r = 7`` and grows by about four cycles for each step of ``r``
+above that (133 measured at ``r = 8``). A 4K frame has 172,260 rows in its strips (one pass each)
+and 113 strips, so with ``S`` the cycles that a strip takes beyond ``Hn P`` (preload, the eleven
+passes of wavefront fill and drain, and the last drain) the frame takes ``172,260 P + 113 S``
+cycles. Scaled to four lanes, ``(172,260 P + 113 S) LANES / 4`` must not exceed 12,375,000 (one
+4K120 frame at 1.485 GHz), so the two-lane build sustains 4K60. At ``r = 2`` this allows ``S`` up to
+4,300 cycles. At ``r = 3`` it allows 1,279, less than the eleven extra passes and the preload take,
+so ``r`` must be 2 or less at 4K120.
 The bench's workload measures ``P`` (``pass_cycles``, every stall counted) and ``S``
 (``strip_cycles``) at ``r = 2``.
 
@@ -193,7 +195,10 @@ Two intervals are bounded, per flow word of 8 pixels:
 - from the warp read of the newest flow word in a window to the write of the window centre's word:
   at most 28 cycles with four lanes and 36 with two, which the wavefront covers with a pass of margin.
 
-RTL assertions check both.
+RTL assertions check both, and the core bench measures both. With two lanes both bounds hold only
+while a pass takes 128 cycles, that is up to ``r = 7``: from ``r = 8`` the writes of a pass's last
+word fall into the next pass (26 and 41 cycles measured at ``r = 8``, 49 and 64 at ``r = 14``), and
+the assertions leave those writes out. This is an open deviation from the 22-cycle limit.
 
 Structure
 ---------
@@ -260,9 +265,21 @@ Cycle  Stage
 =====  ================================================================
 
 Each lane keeps four rows of products (64 pixels, 24 bits) for every iteration it serves, in shift
-registers: 24,576 flip-flops at either lane count. Only control and valid flip-flops are reset. Line
+registers: 24,576 flip-flops at either lane count. In the four-lane build lanes 2 and 3 take their
+SRAM slots two cycles after lanes 0 and 1, and their pipelines run two cycles later. Only control and valid flip-flops are reset. Line
 buffers, the register file and datapath registers are not, because a synchronous reset costs a gate at
 every D input on ASAP7.
+
+Size
+~~~~
+
+The block is built with two lanes (``LANES = 2``). The planned size of about 80,000 cells does not
+hold for this structure, and this page corrects it. Synthesis of the RTL gives 119,081 cells with two
+lanes and 137,138 with four (54,595 and 56,464 registers). Most of it is registers that the function
+needs: the product line buffers (24,576 flip-flops), the 5,120 flip-flops of the register file, and
+the pipelines of the tensor unit and the lanes, all of them scan flip-flops. Two lanes is the count
+nearest the planned size. After the clock trees, hold repair and fill the routed block holds about
+140,000 cells.
 
 Clocks and modes
 ----------------

@@ -67,3 +67,14 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+
+# Netlist structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "the lockup latch between the ring_clk and core_clk flip-flops of scan chain 0"
+
+[[allow]]
+what = "unread_input"
+names = ["pix_in_data[120]", "pix_in_data[121]", "pix_in_data[122]", "pix_in_data[123]", "pix_in_data[124]", "pix_in_data[125]", "pix_in_data[126]", "pix_in_data[127]"]
+reason = "a pixel-in beat carries twelve 10-bit pixels, and the interface page leaves bits 127:120 unused"

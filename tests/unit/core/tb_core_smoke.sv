@@ -270,6 +270,7 @@ module tb_core_smoke #(
       $display("tb_core_smoke: FIGURE pass_cycles %0d", pass_cycles);
       $display("tb_core_smoke: FIGURE strip_cycles %0d", strip_cycles);
     end
+    report_latency();
 
     // Counters over the ring
     repeat (40) @(negedge ring_clk);
@@ -549,5 +550,90 @@ module tb_core_smoke #(
                dut.flow_rows_loaded, dut.offset_valid, dut.rows_drained, dut.rows_final);
     end
   end
+
+  // Latency intervals on the flow SRAM ports: the old-flow read of a word to the write of its update,
+  // and the warp read of the same word two rows down, the newest row of the window, to that write
+  longint old_read_at [2][64];
+  longint warp_read_at [2][64];
+  longint old_interval_max = -1;
+  longint warp_interval_max = -1;
+  int     old_intervals = 0;
+  int     warp_intervals = 0;
+  int     unpaired_writes = 0;
+  int     strip_rows_now = 0;
+  longint late_old_max = -1;
+  longint late_warp_max = -1;
+
+  initial begin
+    for (int macro = 0; macro < 2; macro++) begin
+      for (int address = 0; address < 64; address++) begin
+        old_read_at[macro][address] = -1;
+        warp_read_at[macro][address] = -1;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    for (int macro = 0; macro < 2; macro++) begin
+      int address;
+      int newest;
+      int row;
+      bit late;
+      longint interval;
+      address = int'(dut.flow_sram_addr[macro]);
+      newest = ((address / 8 + 1) % 8) * 8 + address % 8;
+      row = int'(dut.u_flow.write_row[macro]);
+      late = 1'b0;
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int role = 0; role < 2; role++) begin
+          late |= dut.u_flow.write_now[parity][macro][role] && dut.u_flow.write_drain[parity][macro][role];
+        end
+      end
+      if (dut.flow_sram_ce[macro] && !dut.flow_sram_we[macro] && dut.u_flow.decide_kind[macro] == 2'd0) begin
+        warp_read_at[macro][address] = cycle;
+      end
+      if (dut.flow_sram_ce[macro] && !dut.flow_sram_we[macro] && dut.u_flow.decide_kind[macro] == 2'd1) begin
+        old_read_at[macro][address] = cycle;
+      end
+      if (dut.flow_sram_ce[macro] && dut.flow_sram_we[macro] && dut.u_flow.write_any[macro]) begin
+        if (old_read_at[macro][address] < 0) begin
+          unpaired_writes++;
+        end else begin
+          interval = cycle - old_read_at[macro][address];
+          old_intervals++;
+          if (interval > old_interval_max) old_interval_max = interval;
+          if (late && interval > late_old_max) late_old_max = interval;
+        end
+        // Rows near the bottom of the frame have no newest row inside it
+        if (row + 2 < strip_rows_now) begin
+          if (warp_read_at[macro][newest] < 0) begin
+            unpaired_writes++;
+          end else begin
+            interval = cycle - warp_read_at[macro][newest];
+            warp_intervals++;
+            if (interval > warp_interval_max) warp_interval_max = interval;
+            if (late && interval > late_warp_max) late_warp_max = interval;
+          end
+        end
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (dut.u_sequencer.strip_start) strip_rows_now <= int'(dut.u_sequencer.level_rows);
+  end
+
+  function automatic void report_latency();
+    $display("tb_core_smoke: FIGURE lanes %0d", LANES);
+    $display("tb_core_smoke: FIGURE old_to_write_max %0d", old_interval_max);
+    $display("tb_core_smoke: FIGURE warp_to_write_max %0d", warp_interval_max);
+    $display("tb_core_smoke: latency intervals measured on %0d and %0d writes, %0d writes without their read",
+             old_intervals, warp_intervals, unpaired_writes);
+    if (late_old_max >= 0) begin
+      $display("tb_core_smoke: largest intervals of the word 7 writes in the next pass: %0d and %0d", late_old_max,
+               late_warp_max);
+    end
+    if (unpaired_writes != 0 || old_intervals == 0 || warp_intervals == 0) errors++;
+  endfunction
 
 endmodule
