@@ -1,20 +1,54 @@
 #!/bin/bash
-# Equivalence of the synthesized netlist to the RTL
+# Equivalence of a flow netlist to the RTL
 set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
-build=$(realpath "${OFE_BUILD:-$repo/build/ofe}")
-work=$build/equivalence
-libs=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
-threads=${THREADS:-6}
+flow_build=$(realpath "${OFE_BUILD:-$repo/build/ofe}")
+threads=${EQUIVALENCE_THREADS:-3}
+budget=${EQUIVALENCE_BUDGET:-300}
 
-echo "equivalence: preparing $work"
+fail() {
+    echo "equivalence: FAILED, $*"
+    exit 1
+}
+
+# pick the netlist: the argument, NETLIST, or the last one the layout flow wrote
+netlist=${1:-${NETLIST:-}}
+if [ -z "$netlist" ]; then
+    # Skip a later stage's netlist that is older than an earlier one, because a rerun of placement
+    # leaves the clock tree and route netlists of the previous design behind.
+    for stage in place cts route final; do
+        candidate=$flow_build/$stage.v
+        [ -f "$candidate" ] || continue
+        if [ -n "$netlist" ] && [ "$candidate" -ot "$netlist" ]; then
+            echo "equivalence: $stage.v is older than $(basename "$netlist"), skipped"
+            continue
+        fi
+        netlist=$candidate
+    done
+fi
+[ -n "$netlist" ] || fail "no final.v, route.v, cts.v or place.v in $flow_build"
+[ -f "$netlist" ] || fail "no netlist $netlist"
+netlist=$(realpath "$netlist")
+stages=$flow_build/synth_stages
+[ -d "$stages" ] || fail "no synthesis stages in $stages"
+for tool in gatesyn eqcheck python3; do
+    command -v "$tool" > /dev/null || fail "$tool is not installed"
+done
+
+# eqcheck refuses symbolic links, so the folder and the libraries are taken by their real paths
+name=$(basename "$netlist" .v)
+work=$(realpath -m "${EQUIVALENCE_BUILD:-$repo/build/eq}")/$name
+echo "equivalence: proving $netlist against the RTL in $work"
 rm -rf "$work"
 mkdir -p "$work/inputs"
-cp "$build/synth.v" "$work/inputs/net.v"
-cp -r "$build/synth_stages" "$work/inputs/stages"
+
+# copy the netlist and the hints before another run rewrites them
+cp "$netlist" "$work/source.v"
+cp -r "$stages" "$work/inputs/stages"
 
 # slow-corner cells and the SRAM views, as in synthesis
+libs=$(realpath "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM")
 lib_files=()
 for flavor in LVT SLVT; do
     for group in AO_${flavor}_SS_nldm_211120.lib.gz INVBUF_${flavor}_SS_nldm_220122.lib.gz \
@@ -23,6 +57,9 @@ for flavor in LVT SLVT; do
     done
 done
 lib_files+=("$libs/fakeram7_64x256.lib" "$libs/fakeram7_256x32.lib")
+for lib in "${lib_files[@]}"; do
+    [ -f "$lib" ] || fail "no library $lib"
+done
 
 sources=()
 while read -r line; do
@@ -31,11 +68,29 @@ while read -r line; do
     [ -n "${line// }" ] && sources+=("$repo/$line")
 done < "$repo/rtl/files.f"
 
+# write the reference without the scan outputs, which the RTL ties to 0
 echo "equivalence: writing the reference from ${#sources[@]} RTL files"
 lib_args=()
 for lib in "${lib_files[@]}"; do lib_args+=(--lib "$lib"); done
-gatesyn ref --top ofe "${lib_args[@]}" --findings "$work/inputs/findings.txt" \
-    -o "$work/inputs/ref.v" "${sources[@]}"
+gatesyn ref --top ofe --threads "$threads" "${lib_args[@]}" --remove-port scan_out \
+    --findings "$work/inputs/findings.txt" -o "$work/inputs/ref.v" "${sources[@]}" > "$work/reference.log" 2>&1 \
+    || { tail -20 "$work/reference.log"; fail "the reference could not be written"; }
+
+# Take an x of the RTL (a read past the end of an array) as a don't-care, because synthesis may
+# give it any value. Left free, it fails the first step of the hints and the search runs past any budget.
+open_values=$(grep -cE '^(x|undriven|full_case|parallel_case) ' "$work/inputs/findings.txt" || true)
+if [ "$open_values" -gt 0 ]; then
+    golden_x=dont_care
+    echo "equivalence: the reference leaves $open_values values open, which the netlist may fill:"
+    grep -E '^(x|undriven|full_case|parallel_case) ' "$work/inputs/findings.txt" | sed 's/^/equivalence:   /'
+    grep -E "can pass the end" "$work/inputs/findings.txt" | sed "s|$repo/||; s/^warning /equivalence:   /" || true
+else
+    golden_x=free
+fi
+
+# take the scan outputs off the netlist too
+python3 "$repo/tools/equivalence_netlist.py" --top ofe --remove-port scan_out \
+    "$work/source.v" "$work/inputs/net.v" || fail "the netlist copy could not be written"
 
 quoted=$(printf "'%s', " "${lib_files[@]}")
 cat > "$work/job.yaml" <<JOB
@@ -46,26 +101,40 @@ verilog_design1_top: 'ofe'
 verilog_design2_top: 'ofe'
 liberty_files: [${quoted%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['core_clk', 'ring_clk']
 control_rule: off
 reset: {core_rst_n: 0, ring_rst_n: 0}
 reset_cycles: 6
+constants: {scan_en: 0}
 hints: ['inputs/stages']
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: $threads
-budget_wall_s: 3000
+budget_wall_s: $budget
 JOB
 
-echo "equivalence: proving the netlist against the RTL"
+echo "equivalence: proving $name.v on $threads threads within $budget s"
 cd "$work"
+started=$SECONDS
 status=0
 eqcheck --config job.yaml || status=$?
+elapsed=$((SECONDS - started))
+
+# trust a pass only where the exit status and the report agree
+verdict=$(python3 -c "import json; print(json.load(open('report.json'))['verdict'])" 2> /dev/null || echo "no report")
 case $status in
-    0) echo "equivalence: netlist equal to the RTL" ;;
-    1) echo "equivalence: FAILED, the netlist differs from the RTL" ;;
-    *) echo "equivalence: FAILED, no answer (exit $status)" ;;
+    0)
+        [ "$verdict" = EQUIVALENT ] || fail "exit 0 but the report says $verdict"
+        echo "equivalence: $name.v equal to the RTL ($elapsed s), scan_en held at 0, golden_x: $golden_x"
+        ;;
+    1)
+        echo "equivalence: FAILED, $name.v differs from the RTL ($elapsed s), see $work/eqcheck.log"
+        exit 1
+        ;;
+    *)
+        echo "equivalence: FAILED, no answer for $name.v (exit $status, $verdict, $elapsed s), see $work/eqcheck.log"
+        exit "$status"
+        ;;
 esac
-exit $status

@@ -9,5 +9,5 @@ PNR = laypnr -exit
 # open tools
 OPENROAD = openroad -exit
 
-# equivalence of the synthesized netlist to the RTL
+# equivalence of the last layout netlist to the RTL
 EQUIVALENCE = tools/equivalence.sh
