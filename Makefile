@@ -107,8 +107,9 @@ picture: place
 		$(OPENROAD) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	@echo "picture: $(BUILD)/reports/place.png"
 
-equivalence: synth
-	$(EQUIVALENCE)
+# Equivalence of the final netlist to the RTL, with scan held off
+equivalence: eco
+	NETLIST=$(OFE_BUILD)/final.v $(EQUIVALENCE)
 
 clean:
 	rm -rf $(BUILD)
@@ -127,5 +128,6 @@ model-check:
 	python3 tests/test_model.py
 
 # Everything that continuous integration runs, in order
-ci: model-check signoff-bench place early check
+ci: model-check signoff-bench place early check eco route-check layout-check clock-report equivalence \
+		scan-shift fourstate latency
 	@echo "ci: done"

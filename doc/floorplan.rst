@@ -2,7 +2,7 @@ Floorplan and clocking
 ======================
 
 Bagamoyo-OFE is laid out as one flat ASAP7 block, ``ofe``, with sixteen SRAM macros. The outline is a
-2:1 rectangle of 372.60 x 186.30 um. The stream switch meets the block on the long south edge, and
+2:1 rectangle of 362.88 x 181.44 um. The stream switch meets the block on the long south edge, and
 the register ring, scan, clocks and resets on the west edge. The wide SRAMs line the north edge
 and the north-east corner, and the band SRAMs stand in the south centre. Signals route on M2 to
 M7, and M8 and M9 carry only the supply grid, whose M9 straps are the block's supply pins.
@@ -13,30 +13,30 @@ check hold you to. The pin order is in the Pin order document.
 Outline
 -------
 
-The outline is sized from the synthesis of the current RTL, after the flow-SRAM arbiter was split
-and the tensor and seed units were reduced. It counts the cells after the scan swap, at a starting
-utilization of 62 % of the core area that the macros and their 2 um halos leave. Taps are
-not counted as cells.
+The outline is sized from the synthesis of the two-lane RTL. It counts the cells after the scan
+swap, at a starting utilization of 62 % of the core area that the macros and their 2 um halos leave.
+Taps are not counted as cells.
 
 ==========================================  ==================
 Quantity                                    Value
 ==========================================  ==================
-Synthesized cells                           134,807
-Registers                                   56,464
-Standard-cell area after the scan swap      29,359 um2
+Synthesized cells                           119,081
+Registers                                   54,595
+Standard-cell area after the scan swap      27,132 um2
 Macro area, eight of each SRAM              15,258 um2
 Macros with their 2 um halos                19,687 um2
-Core area needed, 29,359 / 0.62 + 19,687    67,040 um2
-Core (rows), 368.28 x 181.98 um             67,020 um2
-Die, with 2.16 um from core to die edge     372.60 x 186.30 um
-Starting utilization                        62.0 %
+Core area needed, 27,132 / 0.62 + 19,687    63,448 um2
+Core (rows), 358.56 x 177.12 um             63,508 um2
+Die, with 2.16 um from core to die edge     362.88 x 181.44 um
+Starting utilization                        61.9 %
 ==========================================  ==================
 
-The core is a whole number of rows (674 rows of 0.27 um) and sites (6,820 sites of 0.054 um),
-so the die is 2:1 exactly. When the RTL changes before the outline is frozen, you run
-``make floorplan`` and read the starting utilization that ``make check`` reports. If it lies
-outside 60 to 64 %, you size the core again with the formula in the table and change
-``die_width`` and ``die_height`` in ``flow/settings.tcl``.
+The core is a whole number of rows (656 rows of 0.27 um) and sites (6,640 sites of 0.054 um),
+so the die is 2:1 exactly. The halos that reach past the core edge are counted whole here. Counted
+only inside the rows, the starting utilization is 60.8 %, which ``make layout-check`` reports.
+When the RTL changes before the outline is frozen, you run ``make floorplan`` and read the starting
+utilization that ``make check`` reports. If it lies outside 60 to 64 %, you size the core again with
+the formula in the table and change ``die_width`` and ``die_height`` in ``flow/settings.tcl``.
 
 Macros
 ------
@@ -177,28 +177,33 @@ drives both clocks in phase at 5 ns. Port budgets count from the mean arrival of
 registers.
 
 The clocks enter on the west edge. The tree stage takes the SRAM clock pins off the clock nets
-while the trees are built, and then joins each one to the leaf of its own output register, so that
-the macros are clocked with their neighbouring registers rather than on a separate, earlier macro
-tree. Clock wires are estimated on M5. The figures above this section are for ideal clocks. The
-tree of the current RTL gave these results.
+while the trees are built, so that the macros do not end up on a separate, earlier macro tree.
+After the trees, each SRAM clock pin gets a buffer of its own beside the pin, fed from the tree
+level above the leaf of the SRAM's output register. Hung directly on that leaf, the 25 fF pin and
+its wire slowed the leaf by up to 110 ps at the fast corner, and every SRAM input then missed hold.
+Clock wires are estimated on M5.
+
+The scan chains are stitched by location after the first placement. Behind the trees they are
+stitched again in the order of the tree, leaf by leaf and depth first, so that most links join two
+sinks of one leaf. A link between leaves of different clock gates missed hold by their skew, and
+the chains stitched by location alone took 14,000 of the 20,800 hold buffers. The chains keep
+their balance (3,412 and 3,413 flip-flops), the ``ring_clk`` flip-flops and the lockup latch at the
+head of chain 0, and each synchronizer's first stage ahead of its second.
+
+The trees of the routed design (run 004) gave these results. Skew and latency at the port
+registers and the SRAMs come from ``make clock-report`` on the extracted design.
 
 =============================================  ==================  ==================
 Result                                         core_clk            ring_clk
 =============================================  ==================  ==================
-sinks                                          55,974              491
-clock buffers                                  3,486               44
-levels                                         up to 14            up to 6
-latency                                        425 to 440 ps       240 to 247 ps
-skew of the tree                               15 ps               8 ps
-largest slew at a register                     39 ps               30 ps
+sinks                                          54,105, 16 SRAMs    491
+clock buffers                                  3,382               32
+levels                                         up to 14            up to 5
+latency at SS, all sinks                       380 to 435 ps       192 to 202 ps
+skew at the port registers, SS and FF          14.5 ps, 11.3 ps    2.6 ps, 2.4 ps
+SRAM clock latency at SS                       410 to 435 ps       -
+hold buffers after the tree                    8,664               (included)
 =============================================  ==================  ==================
-
-After hold repair at the fast corner and setup repair at the slow corner, setup stood at +0.9 ps
-and hold at +0.4 ps, with 29,350 hold buffers. Of the 29,100 that the report names,
-6,500 lead to scan inputs, 2,700 to SRAM inputs, 18,000 to functional flip-flops and logic and
-the rest to more than one kind. Most join flip-flops of differently gated branches, whose
-latencies differ by up to 79 ps. The clock gates are reached up to 231 ps before their
-registers, which their enable paths pay for in the gating check.
 
 Reach per cycle
 ---------------

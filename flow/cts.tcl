@@ -59,7 +59,7 @@ foreach inst $sram_clocks {
         set buffer_x [expr {[$macro_box xMax] + $offset}]
     }
     set location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $pin_y]]
-    set name [string map {. _ [ _ ] _} $wrapper]_clock
+    set name [string map {\\ "" . _ [ _ ] _} $wrapper]_clock
     insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$inst getName]/clk] \
         -location $location -buffer_name $name -net_name $name
 }
