@@ -71,6 +71,9 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 # routing
 set route_adjustment 0.25
 set antenna_margin 10
+# The ECO aims hold a few ps past zero, because the sign-off's extraction read the worst SRAM input
+# 3 ps later than the router's.
+set eco_hold_margin 4
 set route_iterations 64
 set fill_cells {}
 foreach flavor $vt_flavors {
