@@ -102,10 +102,10 @@ check: place
 		--settings flow/settings.tcl \
 		--chains $(BUILD)/reports/scan_chains.txt --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
-picture: place
-	DEF=$(OFE_BUILD)/place.def PICTURE=$(OFE_BUILD)/reports/place.png QT_QPA_PLATFORM=offscreen \
+picture: eco
+	DEF=$(OFE_BUILD)/final.def PICTURE=$(OFE_BUILD)/reports/final.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
-	@echo "picture: $(BUILD)/reports/place.png"
+	@echo "picture: $(BUILD)/reports/final.png"
 
 # Equivalence of the final netlist to the RTL, with scan held off
 equivalence: eco
@@ -113,6 +113,11 @@ equivalence: eco
 
 clean:
 	rm -rf $(BUILD)
+
+# Whole sign-off of the final layout
+.PHONY: signoff
+signoff: gds
+	signoff run signoff/ofe.toml --out build/signoff/ofe
 
 # Early sign-off of the placed design: constraints, exceptions and taps in every mode
 .PHONY: early signoff-bench model-check ci
