@@ -126,7 +126,7 @@ early: place
 
 # Sign-off of the design files, the bench on the RTL and the mutants
 signoff-bench:
-	signoff run signoff/ofe.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/ofe.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Reference model self-checks
 model-check:

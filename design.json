@@ -71,7 +71,9 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=resets"
+      "+test=resets",
+      "+test=reach",
+      "+test=core_states"
     ]
   },
   "spec": "doc/specification.rst",

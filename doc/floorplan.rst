@@ -77,23 +77,23 @@ Placement of the units
 ----------------------
 
 The units are placed by timing-driven global placement without regions. A trial that fenced the
-register file into the die centre and the four lanes into a row across the middle band, as the
+register file into the die centre and the four lanes of an earlier build into a row across the middle band, as the
 architecture sketches it, put the outer lanes 150 um from the file, and the read paths to them
 missed by up to 444 ps where free placement met them. Free placement keeps each unit compact and
 moves the register file's per-lane quad registers to their lanes. The table shows where it put
-the units in the last run (centre of each unit's cells).
+the units in the routed design of run 004 (centre of each unit's cells).
 
 =============  ============  ====================================
 Unit           Centre (um)   Place
 =============  ============  ====================================
-lanes 0 to 3   104 to 146,   west half, between the band SRAMs
-               54 to 111     and the north row
-register file  285, 25       south-east of the band SRAMs
-tensor unit    188, 145      under the tensor and template SRAMs
-loader         225, 81       centre
-seed unit      349, 31       south-east corner
-flow writer    332, 69       south of the flow SRAMs
-ring node      237, 82       centre
+lane 0         126, 53       west half, beside the band SRAMs
+lane 1         93, 91        west half, under the tensor SRAMs
+register file  275, 27       south-east of the band SRAMs
+tensor unit    184, 137      under the tensor and template SRAMs
+loader         217, 79       centre
+seed unit      335, 27       south-east corner
+flow writer    321, 62       south of the flow SRAMs
+ring node      215, 95       centre
 =============  ============  ====================================
 
 Power grid

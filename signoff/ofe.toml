@@ -78,3 +78,24 @@ reason = "the lockup latch between the ring_clk and core_clk flip-flops of scan 
 what = "unread_input"
 names = ["pix_in_data[120]", "pix_in_data[121]", "pix_in_data[122]", "pix_in_data[123]", "pix_in_data[124]", "pix_in_data[125]", "pix_in_data[126]", "pix_in_data[127]"]
 reason = "a pixel-in beat carries twelve 10-bit pixels, and the interface page leaves bits 127:120 unused"
+
+# Branches that no input can reach
+[[coverage.exclude]]
+module = "ofe_lane"
+text = ["exponent < 10'(STEP_SHIFT - LEFT_LIMIT)", "exponent > 10'(STEP_SHIFT + RIGHT_LIMIT)"]
+reason = "The tensor word carries E = k + 17 - L only from -2 to 35, because a and d stay below 2^19 (25 products of at most 16,352 plus a LAMBDA of at most 65,535), so L is at most 19 and k at most 37. A determinant of zero or below gives E = 0. Neither limit of the shift is reached."
+
+[[coverage.exclude]]
+module = "ofe_sequencer"
+text = ["default: state <= IDLE;"]
+reason = "The state register is reset to IDLE and only ever loaded with one of the five coded states, so the three other codes cannot occur."
+
+[[coverage.exclude]]
+module = "ofe_tensor_inverse"
+text = ["total_00[30] ? 18'h1FFFF", "total_11[30] ? 18'h1FFFF"]
+reason = "The reciprocal is at most 2^23 - 2 (at m = 2^23, and 2^23 - 4,096 for the m of 0 that a zero determinant leaves), and the scaled a and d are below 2^19, so d q and a q round to at most 131,071 after the shift by 25 and never saturate."
+
+[[coverage.exclude]]
+module = "ofe_tensor_inverse"
+text = ["rounded_01 > 20'sd131071", "rounded_01 < -20'sd131072"]
+reason = "The scaled -b is a 20-bit signed value and q is at most 2^23 - 2, so -b q rounds to no less than -131,072, and above 131,071 only for a scaled -b of 2^19 - 1. That odd value needs a shift of zero and a |b| of 524,287, above the largest window sum of 408,800."

@@ -17,6 +17,7 @@ module ofe_tb;
   localparam int HOMOGRAPHY = 2;
   localparam int READY_SOURCE = 3;
   localparam int RING_SOURCE = 4;
+  localparam int GENERATOR = 5;
 
   localparam logic [5:0] NODE_ADDRESS = 6'h2C;
   localparam int RING_LATENCY = 4;
@@ -167,7 +168,7 @@ module ofe_tb;
   endfunction
 
   // Random numbers, one generator per source so that runs repeat exactly
-  logic [31:0] random_state [5];
+  logic [31:0] random_state [6];
 
   function automatic logic [31:0] draw(input int source);
     logic [31:0] value;
@@ -333,6 +334,297 @@ module ofe_tb;
     note($sformatf("case %s: %0d x %0d, LAMBDA %0d, REACH %0d, %0d pixel-in, %0d coarser-flow-in, %0d homography-in and %0d flow-out beats",
                    name, width, height, info(slot, 6), info(slot, 7), info(slot, 0), info(slot, 1), info(slot, 2), info(slot, 3)));
   endtask
+
+
+  // Arithmetic of the specification, for the frames that the bench makes itself
+  localparam int DRAIN_PASSES = 11;
+  localparam int MAX_ROWS = 128;
+  localparam int FAR_NEAR_LIMIT = 2880;
+  localparam int FAR_LIMIT = 6400;
+
+  function automatic longint round_shift(input longint value, input int shift);
+    longint magnitude;
+    if (shift <= 0) return value <<< -shift;
+    magnitude = ((value < 0 ? -value : value) + (longint'(1) << (shift - 1))) >>> shift;
+    return value < 0 ? -magnitude : magnitude;
+  endfunction
+
+  function automatic longint clamp(input longint value, input longint low, input longint high);
+    return value < low ? low : value > high ? high : value;
+  endfunction
+
+  function automatic int saturate16(input longint value);
+    return int'(clamp(value, -32768, 32767));
+  endfunction
+
+  function automatic longint reciprocal(input longint m);
+    longint divisor;
+    longint seed;
+    longint product;
+    longint result;
+    divisor = 2049 + 2 * ((m >> 13) & 1023);
+    seed = ((longint'(1) << 23) + divisor) / (2 * divisor);
+    product = round_shift(m * seed, 11);
+    result = round_shift(seed * ((longint'(1) << 24) - product), 11);
+    return result < (longint'(1) << 23) ? result : (longint'(1) << 23);
+  endfunction
+
+  // Homography coefficients of each level-3 row: hx0, hx1, hy0, hy1, hw0, hw1
+  longint homography [MAX_ROWS][6];
+
+  function automatic void seed_flow(input int row, input int column, output int u, output int v);
+    longint xh;
+    longint yh;
+    longint wh;
+    longint m;
+    longint q;
+    int exponent;
+    xh = homography[row][0] + round_shift(homography[row][1] * column, 8);
+    yh = homography[row][2] + round_shift(homography[row][3] * column, 8);
+    wh = clamp(homography[row][4] + homography[row][5] * column, longint'(1) << 27, (longint'(1) << 29) - 1);
+    if (wh >= (longint'(1) << 28)) begin
+      m = round_shift(wh, 5);
+      exponent = 0;
+    end else begin
+      m = round_shift(wh, 4);
+      exponent = 1;
+    end
+    if (m > (longint'(1) << 24) - 1) m = (longint'(1) << 24) - 1;
+    q = reciprocal(m);
+    u = saturate16(round_shift(xh * q, 38 - exponent) - 32 * column);
+    v = saturate16(round_shift(yh * q, 38 - exponent) - 32 * row);
+  endfunction
+
+  function automatic longint signed_draw(input longint limit);
+    return longint'(draw(GENERATOR)) % (2 * limit + 1) - limit;
+  endfunction
+
+  // Give each level-3 row a homography of one of six kinds, with W clamped high and low, W crossing 1,
+  // W rounding up to 2, a flow that saturates, and a random one
+  function automatic void make_homography(input int row);
+    longint sign;
+    homography[row] = '{signed_draw(8 << 20), longint'(1) << 28, (longint'(row) << 20) + signed_draw(8 << 20), 0,
+                        longint'(1) << 28, 0};
+    case (row % 6)
+      0: begin
+        homography[row][4] = (longint'(1) << 29) + longint'(draw(GENERATOR) % (1 << 26));
+        homography[row][5] = longint'(draw(GENERATOR) % (1 << 16));
+      end
+      1: begin
+        homography[row][4] = -longint'(draw(GENERATOR) % (1 << 28));
+        homography[row][5] = longint'(draw(GENERATOR) % (1 << 12));
+      end
+      2: begin
+        homography[row][4] = (longint'(1) << 28) - (longint'(8) << 20);
+        homography[row][5] = longint'(1) << 20;
+      end
+      3: begin
+        homography[row][4] = (longint'(1) << 29) - 48;
+        homography[row][5] = 2;
+      end
+      4: begin
+        sign = draw(GENERATOR) % 2 == 0 ? 1 : -1;
+        homography[row][0] = sign * (longint'(1800) << 20);
+        homography[row][2] = (longint'(row) << 20) - sign * (longint'(1800) << 20);
+      end
+      default: begin
+        homography[row][1] = (longint'(1) << 28) + signed_draw(1 << 20);
+        homography[row][3] = signed_draw(1 << 20);
+        homography[row][4] = (longint'(1) << 27) + longint'(draw(GENERATOR) % (3 << 27));
+        homography[row][5] = signed_draw(1 << 18);
+      end
+    endcase
+  endfunction
+
+  // Draw a coarser-level flow value; far values stay beyond every reach and clamp every offset once doubled
+  function automatic int coarse_value(input bit far, input int base);
+    logic [31:0] pick;
+    longint magnitude;
+    pick = draw(GENERATOR);
+    if (far) begin
+      if (pick[3:0] < 4'd11) return int'(signed_draw(FAR_NEAR_LIMIT / 2 - 1));
+      magnitude = FAR_LIMIT / 2 + longint'(draw(GENERATOR) % (32768 - FAR_LIMIT / 2));
+      return int'(pick[4] ? magnitude : -magnitude);
+    end
+    if (pick[3:0] == 4'd0) return int'(signed_draw(32767));
+    return base + int'(signed_draw(48));
+  endfunction
+
+  function automatic bit far_flow(input int value);
+    return (value > -FAR_NEAR_LIMIT && value < FAR_NEAR_LIMIT) || value >= FAR_LIMIT || value <= -FAR_LIMIT;
+  endfunction
+
+  // Flow at the start of the strip in work, by row and column
+  int start_u [MAX_ROWS][64];
+  int start_v [MAX_ROWS][64];
+  int pass_dx [MAX_ROWS + DRAIN_PASSES];
+  int pass_dy [MAX_ROWS + DRAIN_PASSES];
+
+  // Make a frame whose flow must come out as it went in, and store it in a slot as a case. Either the
+  // template is flat, so every gradient and product is zero, or the band origins and flows put every
+  // sample beyond the reach. The counters follow from the window offset and reach rules.
+  function automatic void make_frame(input int slot, input string name, input int width, input int height, input int lambda,
+                                     input int reach, input logic [15:0] origins [4], input bit flat);
+    int pix;
+    int cflow;
+    int homog;
+    int flow;
+    int rows;
+    int strips;
+    int r;
+    int level_width;
+    int level_height;
+    int x0;
+    int ws;
+    int ox;
+    int oy;
+    int base_u;
+    int base_v;
+    int coarse_u;
+    int coarse_v;
+    int row;
+    int pass;
+    int position;
+    longint dxr;
+    longint dyr;
+    longint dxc;
+    longint dyc;
+    longint reach_events;
+    longint offset_events;
+    logic [63:0] word;
+    slot_name[slot] = name;
+    r = (reach & 15) > 14 ? 14 : reach & 15;
+    if (height > MAX_ROWS) begin
+      fail($sformatf("frame %s: %0d rows, more than the bench holds", name, height));
+      return;
+    end
+    for (int y = 0; y < height >> 3; y++) make_homography(y);
+    pix = 0;
+    cflow = 0;
+    homog = 0;
+    flow = 0;
+    rows = 0;
+    strips = 0;
+    reach_events = 0;
+    offset_events = 0;
+    for (int n = 3; n >= 0; n--) begin
+      level_width = width >> n;
+      level_height = height >> n;
+      ox = int'($signed(origins[n][7:0]));
+      oy = int'($signed(origins[n][15:8]));
+      for (int s = 0; 64 * s < level_width; s++) begin
+        x0 = 64 * s;
+        ws = strip_width(level_width, s);
+        rows += level_height;
+        strips++;
+
+        // Fill pixel-in with random band rows and a flat or random template
+        for (int beat = 0; beat < 17 * (level_height + 47); beat++) begin
+          if (flat && beat % 17 >= 11) begin
+            pix_mem[slot * PIX_DEPTH + pix] = {8'h00, {12{10'd341}}};
+          end else begin
+            for (int part = 0; part < 4; part++) pix_mem[slot * PIX_DEPTH + pix][32 * part +: 32] = draw(GENERATOR);
+          end
+          pix++;
+        end
+
+        // Send the initial flow, from the homography at level 3 and from the coarser level below it
+        if (n == 3) begin
+          for (int beat = 0; beat < 3 * level_height; beat++) begin
+            homog_mem[slot * HOMOG_DEPTH + homog] = {32'(homography[beat / 3][2 * (beat % 3) + 1]),
+                                                     32'(homography[beat / 3][2 * (beat % 3)])};
+            homog++;
+          end
+          for (int pixel = 0; pixel < ws * level_height; pixel++) begin
+            seed_flow(pixel / ws, x0 + pixel % ws, start_u[pixel / ws][pixel % ws], start_v[pixel / ws][pixel % ws]);
+          end
+        end else begin
+          for (int column = 0; column < 32 * level_height; column++) begin
+            row = column / 32;
+            if (column % 32 == 0) begin
+              base_u = int'(signed_draw(320));
+              base_v = int'(signed_draw(320));
+            end
+            coarse_u = coarse_value(!flat, base_u);
+            coarse_v = coarse_value(!flat, base_v);
+            word[32 * (column % 2) +: 32] = {16'(coarse_v), 16'(coarse_u)};
+            if (2 * (column % 32) < ws) begin
+              start_u[row][2 * (column % 32)] = saturate16(2 * longint'($signed(16'(coarse_u))));
+              start_v[row][2 * (column % 32)] = saturate16(2 * longint'($signed(16'(coarse_v))));
+              start_u[row][2 * (column % 32) + 1] = start_u[row][2 * (column % 32)];
+              start_v[row][2 * (column % 32) + 1] = start_v[row][2 * (column % 32)];
+            end
+            if (column % 2 == 1) begin
+              cflow_mem[slot * CFLOW_DEPTH + cflow] = word;
+              cflow++;
+            end
+          end
+        end
+
+        // Take the window offset of every pass from the strip's centre column
+        for (pass = 0; pass < level_height + DRAIN_PASSES; pass++) begin
+          row = pass < level_height ? pass : level_height - 1;
+          dxr = round_shift(start_u[row][ws / 2], 5) - ox;
+          dyr = round_shift(start_v[row][ws / 2], 5) - oy;
+          dxc = clamp(dxr, r - 32, 31 - r);
+          dyc = clamp(dyr, -10, 11);
+          if (dxc != dxr || dyc != dyr) offset_events++;
+          pass_dx[pass] = int'(dxc) + ox;
+          pass_dy[pass] = int'(dyc) + oy;
+        end
+
+        // Count the samples beyond the reach; the flow never changes, so every iteration samples the same place
+        for (int y = 0; y < level_height; y++) begin
+          for (int x = 0; x < ws; x++) begin
+            if (!flat && !(far_flow(start_u[y][x]) && far_flow(start_v[y][x]))) begin
+              fail($sformatf("frame %s: level %0d strip %0d row %0d column %0d starts at u %0d v %0d, which a textured frame must not",
+                             name, n, s, y, x, start_u[y][x], start_v[y][x]));
+            end
+            for (int iteration = 1; iteration <= 4; iteration++) begin
+              pass = y + 3 * (iteration - 1);
+              position = ((32 * (x0 + x) + start_u[y][x]) >>> 5) - (x0 + x) - pass_dx[pass];
+              if (position < -r || position > r || ((32 * y + start_v[y][x]) >>> 5) - y - pass_dy[pass] < -2 ||
+                  ((32 * y + start_v[y][x]) >>> 5) - y - pass_dy[pass] > 2) begin
+                reach_events++;
+              end else if (!flat) begin
+                fail($sformatf("frame %s: level %0d strip %0d row %0d column %0d samples within the reach", name, n, s, y, x));
+              end
+            end
+          end
+        end
+
+        // Expect the initial flow on flow-out
+        for (int y = 0; y < level_height; y++) begin
+          for (int beat = 0; beat < ws / 2; beat++) begin
+            flow_mem[slot * FLOW_DEPTH + flow] = {16'(start_v[y][2 * beat + 1]), 16'(start_u[y][2 * beat + 1]),
+                                                  16'(start_v[y][2 * beat]), 16'(start_u[y][2 * beat])};
+            flow++;
+          end
+        end
+        if (pix > PIX_DEPTH || cflow > CFLOW_DEPTH || homog > HOMOG_DEPTH || flow > FLOW_DEPTH) begin
+          fail($sformatf("frame %s is larger than the bench stores", name));
+          return;
+        end
+      end
+    end
+
+    info_mem[slot * INFO_DEPTH + 0] = pix;
+    info_mem[slot * INFO_DEPTH + 1] = cflow;
+    info_mem[slot * INFO_DEPTH + 2] = homog;
+    info_mem[slot * INFO_DEPTH + 3] = flow;
+    info_mem[slot * INFO_DEPTH + 4] = width;
+    info_mem[slot * INFO_DEPTH + 5] = height;
+    info_mem[slot * INFO_DEPTH + 6] = lambda;
+    info_mem[slot * INFO_DEPTH + 7] = reach;
+    for (int n = 0; n < 4; n++) info_mem[slot * INFO_DEPTH + 11 - n] = 32'(origins[n]);
+    info_mem[slot * INFO_DEPTH + 12] = 32'(clamp(reach_events, 0, 16'hFFFF));
+    info_mem[slot * INFO_DEPTH + 13] = 32'(clamp(offset_events, 0, 16'hFFFF));
+    info_mem[slot * INFO_DEPTH + 14] = 0;
+    info_mem[slot * INFO_DEPTH + 15] = rows;
+    info_mem[slot * INFO_DEPTH + 16] = strips;
+    note($sformatf("frame %s: %0d x %0d, LAMBDA %0d, REACH %0d, %s template, %0d samples beyond the reach, %0d clamped passes",
+                   name, width, height, lambda, reach, flat ? "flat" : "random", reach_events, offset_events));
+  endfunction
 
   // Stream state
   int plan [$];
@@ -1029,14 +1321,29 @@ module ofe_tb;
   endtask
 
   // Tests
-  task automatic run_case(input string name, input bit figures, input int gap, input int ready);
-    longint frame_cycles;
-    longint pass_cycles;
-    longint strip_cycles;
+  // Measure the pass from the middle rows of every full level-0 strip
+  function automatic longint measure_pass(input int slot);
     longint interval;
     int rows;
     int first;
     int last;
+    interval = 0;
+    rows = 0;
+    for (int s = 0; 64 * s < level_width(slot, 0); s++) begin
+      if (strip_width(level_width(slot, 0), s) == 64) begin
+        first = flow_row_start(slot, 0, s, level_height(slot, 0) / 4);
+        last = flow_row_start(slot, 0, s, 3 * level_height(slot, 0) / 4);
+        interval += beat_cycle[last] - beat_cycle[first];
+        rows += level_height(slot, 0) / 2;
+      end
+    end
+    return rows > 0 ? (interval + longint'(rows) - 1) / longint'(rows) : 0;
+  endfunction
+
+  task automatic run_case(input string name, input bit figures, input int gap, input int ready);
+    longint frame_cycles;
+    longint pass_cycles;
+    longint strip_cycles;
     load_case(0, name);
     if (error_count > 0) return;
     gap_percent = '{gap, gap, gap};
@@ -1051,18 +1358,7 @@ module ofe_tb;
     frame_cycles = frame_end_cycle - start_cycle;
     note($sformatf("frame of case %s took %0d core_clk cycles", name, frame_cycles));
     if (figures) begin
-      // Measure the pass from the middle rows of every full level-0 strip
-      interval = 0;
-      rows = 0;
-      for (int s = 0; 64 * s < level_width(0, 0); s++) begin
-        if (strip_width(level_width(0, 0), s) == 64) begin
-          first = flow_row_start(0, 0, s, level_height(0, 0) / 4);
-          last = flow_row_start(0, 0, s, 3 * level_height(0, 0) / 4);
-          interval += beat_cycle[last] - beat_cycle[first];
-          rows += level_height(0, 0) / 2;
-        end
-      end
-      pass_cycles = rows > 0 ? (interval + longint'(rows) - 1) / longint'(rows) : 0;
+      pass_cycles = measure_pass(0);
       strip_cycles = (frame_cycles - longint'(info(0, 15)) * pass_cycles + longint'(info(0, 16)) - 1) / longint'(info(0, 16));
       $display("FIGURE pass_cycles %0d", pass_cycles);
       $display("FIGURE strip_cycles %0d", strip_cycles);
@@ -1120,6 +1416,8 @@ module ofe_tb;
     logic [5:0] foreign [6];
     logic [7:0] counters [4];
     logic [7:0] unused [14];
+    logic [15:0] patterns [4];
+    logic [7:0] writable [8];
     load_case(0, "small");
     load_case(1, "small2");
     if (error_count > 0) return;
@@ -1213,6 +1511,17 @@ module ofe_tb;
     check_drained();
     check_counters(1, 2);
     expect_idle("after the pending frame");
+
+    // Write bit patterns to every read-write register and read them back
+    note("write bit patterns to every read-write register");
+    patterns = '{16'hFFFF, 16'h0000, 16'hA5A5, 16'h5A5A};
+    writable = '{REG_FRAME_WIDTH, REG_FRAME_HEIGHT, REG_LAMBDA, REG_REACH, REG_BAND_ORIGIN_3, REG_BAND_ORIGIN_2,
+                 REG_BAND_ORIGIN_1, REG_BAND_ORIGIN_0};
+    foreach (patterns[p]) begin
+      foreach (writable[k]) queue_write(writable[k], patterns[p]);
+      ring_flush();
+      read_registers();
+    end
   endtask
 
   task automatic run_core_reset();
@@ -1436,6 +1745,158 @@ module ofe_tb;
     check_counters(0, 1);
   endtask
 
+  // Pass length that the specification allows at a reach
+  function automatic longint pass_limit(input int reach);
+    int r;
+    r = (reach & 15) > 14 ? 14 : reach & 15;
+    if (config_lanes == 2) return 128 + (4 * r > 28 ? 4 * r - 28 : 0);
+    return 65 + 2 * r > 66 ? 65 + 2 * r : 66;
+  endfunction
+
+  // Run the frame of a slot to its end, optionally reading the counters of the frame before while it runs
+  task automatic run_made_frame(input int slot, input int frame_count, input bit poll);
+    logic [15:0] value;
+    logic [7:0] counters [4];
+    counters = '{REG_REACH_COUNT, REG_OFFSET_COUNT, REG_SAT_COUNT, REG_FRAME_COUNT};
+    streams_restart(slot);
+    write_case_registers(slot);
+    read_registers();
+    write_start();
+    wait_status(2'b01, 200, "the frame to start");
+    while (poll && frames_done < 1) begin
+      foreach (counters[k]) ring_read(counters[k], value);
+      ring_wait(150);
+    end
+    wait_frames(1, 400000);
+    check_drained();
+    check_counters(slot, frame_count);
+  endtask
+
+  function automatic logic [15:0] random_origin(input int limit);
+    return {8'(signed_draw(limit)), 8'(signed_draw(limit))};
+  endfunction
+
+  // Frames that the bench makes, with the run's stalls; a width of 0 ends the list
+  typedef struct {
+    string name;
+    int width;
+    int height;
+    int lambda;
+    int reach;
+    bit flat;
+    int gap;
+    int ready;
+    logic [15:0] origins [4];
+  } made_frame_t;
+
+  task automatic run_made_frames(input made_frame_t frames [4]);
+    longint pass_cycles;
+    for (int frame = 0; frame < 4 && frames[frame].width > 0; frame++) begin
+      gap_percent = '{frames[frame].gap, frames[frame].gap, frames[frame].gap};
+      ready_percent = frames[frame].ready;
+      make_frame(frame % 2, frames[frame].name, frames[frame].width, frames[frame].height, frames[frame].lambda,
+                 frames[frame].reach, frames[frame].origins, frames[frame].flat);
+      if (error_count > 0) return;
+      run_made_frame(frame % 2, frame + 1, frame > 0);
+
+      // Check the pass length of frames without stalls
+      if (frames[frame].gap == 0 && frames[frame].ready == 100) begin
+        pass_cycles = measure_pass(frame % 2);
+        note($sformatf("a pass takes %0d cycles at REACH %0d, at most %0d allowed", pass_cycles, frames[frame].reach,
+                       pass_limit(frames[frame].reach)));
+        if (pass_cycles > pass_limit(frames[frame].reach)) begin
+          fail($sformatf("a pass takes %0d cycles at REACH %0d, more than %0d", pass_cycles, frames[frame].reach,
+                         pass_limit(frames[frame].reach)));
+        end
+      end
+    end
+  endtask
+
+  task automatic run_reach();
+    made_frame_t frames [4];
+
+    // Clamp every offset and put every sample beyond the reach, at REACH 15 and without stalls
+    frames[0] = '{"far", 256, 64, 0, 15, 1'b0, 0, 100, '{16'h8080, 16'h7F7F, 16'h7F80, 16'h807F}};
+
+    // Run narrow strips and the smallest height with a flat template, at REACH 0 and with stalls
+    frames[1] = '{"narrow", 144, 16, 16'hFFFF, 0, 1'b1, 25, 70, '{16'h0, 16'h0, 16'h0, 16'h0}};
+    for (int n = 0; n < 4; n++) frames[1].origins[n] = random_origin(12);
+
+    // Run REACH 9 with a flat template and light stalls
+    frames[2] = '{"reach9", 192, 24, 0, 9, 1'b1, 5, 90, '{16'h0, 16'h0, 16'h0, 16'h0}};
+    for (int n = 0; n < 4; n++) frames[2].origins[n] = random_origin(12);
+
+    // Clamp every offset the other way at REACH 7
+    frames[3] = '{"far7", 128, 16, 1, 7, 1'b0, 5, 90, '{16'h7F7F, 16'h8080, 16'h807F, 16'h7F80}};
+    run_made_frames(frames);
+  endtask
+
+  // The frame that fails at REACH 8: flow-out columns 58 to 61 of every full strip are wrong
+  task automatic run_reach8();
+    made_frame_t frames [4];
+    frames[0] = '{"reach8", 128, 16, 1, 8, 1'b1, 0, 100, '{16'h7F7F, 16'h8080, 16'h807F, 16'h7F80}};
+    frames[1].width = 0;
+    run_made_frames(frames);
+  endtask
+
+  // Assert the core reset alone at points across a frame, and see the block idle after each
+  task automatic run_core_states();
+    longint taken;
+    longint first;
+    int points [7];
+    string labels [7];
+    load_case(0, "small");
+    if (error_count > 0) return;
+    gap_percent = '{5, 5, 5};
+    ready_percent = 90;
+    write_case_registers(0);
+    read_registers();
+    points[0] = 0;
+    points[1] = flow_row_start(0, 3, 0, 1);
+    points[2] = flow_row_start(0, 2, 0, 0);
+    points[3] = flow_row_start(0, 1, 0, level_height(0, 1) / 2);
+    points[4] = flow_row_start(0, 0, 1, 0);
+    points[5] = flow_count(0) - 8;
+    points[6] = flow_row_start(0, 0, 0, 8);
+    labels = '{"during the first strip's preload", "in a level-3 pass", "between levels 3 and 2", "in a level-1 strip",
+               "between two level-0 strips", "in the last row of the frame", "with flow_out_ready held low"};
+    for (int point = 0; point < 7; point++) begin
+      streams_restart(0);
+      write_start();
+      if (point == 0) begin
+        taken = feed_taken[PIXEL];
+        first = core_cycle;
+        while (feed_taken[PIXEL] == taken && core_cycle - first < 20000) @(core_sample);
+      end else begin
+        wait_flow_beat(0, points[point], 400000);
+      end
+      if (point == 6) begin
+        ready_hold = 1'b1;
+        repeat (3000) @(core_sample);
+      end
+
+      note($sformatf("assert core_rst_n %s", labels[point]));
+      core_reset_pulse();
+      ready_hold = 1'b0;
+      taken = inputs_taken();
+      ring_wait(STATUS_AGE + 6);
+      expect_status(16'h0000, {"after a core reset ", labels[point]});
+      expect_register(REG_REACH_COUNT, 16'h0000, "REACH_COUNT after the core reset");
+      expect_register(REG_OFFSET_COUNT, 16'h0000, "OFFSET_COUNT after the core reset");
+      expect_register(REG_SAT_COUNT, 16'h0000, "SAT_COUNT after the core reset");
+      expect_register(REG_FRAME_COUNT, 16'h0000, "FRAME_COUNT after the core reset");
+      if (inputs_taken() != taken) fail({"input beats were taken after a core reset ", labels[point]});
+    end
+
+    // Run the frame whole after them
+    note("run the frame whole");
+    streams_restart(0);
+    write_start();
+    wait_frames(1, 400000);
+    check_drained();
+    check_counters(0, 1);
+  endtask
+
   // Watchdog
   real watchdog_ns = 1000000.0;
 
@@ -1451,7 +1912,7 @@ module ofe_tb;
     model_reset();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    for (int source = 0; source < 5; source++) random_state[source] = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101) ^ (32'(source) << 24) ^ 32'h1;
+    for (int source = 0; source < 6; source++) random_state[source] = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101) ^ (32'(source) << 24) ^ 32'h1;
     note($sformatf("seed %0d, core_clk period %0.4f ns", seed, core_period));
 
     // Assert both resets with an edge at the start and hold them for the minimum length
@@ -1479,6 +1940,9 @@ module ofe_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "resets": run_resets();
+      "reach": run_reach();
+      "reach8": run_reach8();
+      "core_states": run_core_states();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ring_wait(4);
