@@ -177,8 +177,10 @@ columns ``-r`` to ``64 + r`` of the pass's window, one per cycle, and the lanes 
 columns of update drain. The reach ``r`` is the ``REACH`` register, with 15 taken as 14: a pixel needs
 ``2r + 2`` columns at once, and the 32-column file, written one column per cycle and read one cycle after
 the write, can hold them for a read only up to ``r = 14``.
-With two lanes ``P`` is 128 up to ``r = 7`` and grows by about four cycles for each step of ``r``
-above that (133 measured at ``r = 8``). A 4K frame has 172,260 rows in its strips (one pass each)
+With two lanes ``P`` is 128 up to ``r = 7``, 133 at ``r = 8`` and ``100 + 4r`` above that. At
+``r = 8`` the flow SRAM's slots leave no shorter pass that keeps both latency intervals and the
+register-file fill intact. Each iteration's reads and writes keep their own phase across passes of
+any length, odd ones included. A 4K frame has 172,260 rows in its strips (one pass each)
 and 113 strips, so with ``S`` the cycles that a strip takes beyond ``Hn P`` (preload, the eleven
 passes of wavefront fill and drain, and the last drain) the frame takes ``172,260 P + 113 S``
 cycles. Scaled to four lanes, ``(172,260 P + 113 S) LANES / 4`` must not exceed 12,375,000 (one

@@ -342,17 +342,26 @@ module ofe_sequencer_flow #(
   logic [1:0]       result_parity;
   logic [1:0]       result_on;
   logic             tick;
+  logic             old_tick;
 
+  // Realign each role phase at its first use in a new pass (u = 0 and u = 12). Old pixels of the pass
+  // before are used up to its u = 139, and a pass of odd length would otherwise swap their roles.
   always_ff @(posedge clk) begin
     tick <= !tick;
+    old_tick <= !old_tick;
     for (int parity = 0; parity < 2; parity++) begin
       if (record_valid[parity] && record_q[parity] == 9'h1FF) begin
         tick <= 1'b0;
+      end
+      if (record_valid[parity] && record_q[parity] == 9'(OLD_USE - 5)) begin
+        old_tick <= 1'b0;
       end
     end
     for (int role = 0; role < 2; role++) begin
       if (!MERGED || tick != role[0]) begin
         warp_position[role] <= {warp_position[role][6:0], warp_position[role][7]};
+      end
+      if (!MERGED || old_tick != role[0]) begin
         old_position[role] <= {old_position[role][6:0], old_position[role][7]};
       end
       for (int parity = 0; parity < 2; parity++) begin
@@ -480,7 +489,7 @@ module ofe_sequencer_flow #(
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     if (MERGED) begin : iterations
       assign lane_flow[lane] = tick ? warp_pixel[warp_parity[1] ^ lane[0]][1] : warp_pixel[warp_parity[0] ^ lane[0]][0];
-      assign lane_old_flow[lane] = tick ? old_pixel[old_parity[1] ^ lane[0]][1] : old_pixel[old_parity[0] ^ lane[0]][0];
+      assign lane_old_flow[lane] = old_tick ? old_pixel[old_parity[1] ^ lane[0]][1] : old_pixel[old_parity[0] ^ lane[0]][0];
     end else begin : pairs
       assign lane_flow[lane] = warp_pixel[warp_parity[lane / 2] ^ lane[0]][lane / 2];
       assign lane_old_flow[lane] = old_pixel[old_parity[lane / 2] ^ lane[0]][lane / 2];

@@ -304,20 +304,27 @@ module ofe_sequencer_table #(
   logic [1:0] [3:0] tens_position;
   logic [1:0]       tmpl_parity;
   logic [1:0] [1:0] tens_base;
-  logic             tick;
+  logic             tmpl_tick;
+  logic             tens_tick;
 
+  // Realign each role phase at its first use in a new pass (u = 5 and u = 10). A pass of odd length
+  // would otherwise swap the roles of the last pixels of the pass before.
   always_ff @(posedge clk) begin
-    tick <= !tick;
+    tmpl_tick <= !tmpl_tick;
+    tens_tick <= !tens_tick;
     for (int parity = 0; parity < 2; parity++) begin
-      if (record_valid[parity] && record_q[parity] == 9'h1FF) begin
-        tick <= 1'b0;
+      if (record_valid[parity] && record_q[parity] == 9'd3) begin
+        tmpl_tick <= 1'b0;
+      end
+      if (record_valid[parity] && record_q[parity] == 9'(TENS_USE - 5)) begin
+        tens_tick <= 1'b0;
       end
     end
     for (int role = 0; role < 2; role++) begin
-      if (!MERGED || tick == role[0]) begin
+      if (!MERGED || tmpl_tick == role[0]) begin
         tmpl_position[role] <= {tmpl_position[role][6:0], tmpl_position[role][7]};
       end
-      if (!MERGED || tick != role[0]) begin
+      if (!MERGED || tens_tick != role[0]) begin
         tens_position[role] <= {tens_position[role][2:0], tens_position[role][3]};
       end
       for (int parity = 0; parity < 2; parity++) begin
@@ -363,11 +370,11 @@ module ofe_sequencer_table #(
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     if (MERGED) begin : iterations
       always_ff @(posedge clk) begin
-        lane_tmpl[lane] <= tick ? tmpl_pixel[tmpl_parity[0] ^ lane[0]][0] : tmpl_pixel[tmpl_parity[1] ^ lane[0]][1];
+        lane_tmpl[lane] <= tmpl_tick ? tmpl_pixel[tmpl_parity[0] ^ lane[0]][0] : tmpl_pixel[tmpl_parity[1] ^ lane[0]][1];
       end
 
-      assign lane_tens[lane] = tick ? tens_pixel[2'(tens_base[1] + 2'(lane) + 2'd0)][1]
-                                    : tens_pixel[2'(tens_base[0] + 2'(lane) + 2'd2)][0];
+      assign lane_tens[lane] = tens_tick ? tens_pixel[2'(tens_base[1] + 2'(lane) + 2'd0)][1]
+                                         : tens_pixel[2'(tens_base[0] + 2'(lane) + 2'd2)][0];
     end else begin : pairs
       always_ff @(posedge clk) begin
         lane_tmpl[lane] <= tmpl_pixel[tmpl_parity[lane / 2] ^ lane[0]][lane / 2];

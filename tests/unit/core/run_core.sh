@@ -2,7 +2,8 @@
 # Core smoke runs in Verilator
 #
 # Usage: [LANES=2] tests/unit/core/run_core.sh [CASE[:STALL_PERCENT] ...]
-# A case named reach=N runs case small with REACH N and checks only the slot assertions.
+# A case named reach=N runs case small with REACH N and checks only the slot assertions. A case named
+# NAME@N is case NAME written again by the reference model with REACH N, and is checked in full.
 # LANES selects the build's lane count (4 by default).
 set -euo pipefail
 
@@ -33,19 +34,25 @@ for run in $cases; do
   stall=0
   [[ $run == *:* ]] && { stall=${run#*:}; run=${run%%:*}; }
   arguments=("+stall=$stall")
+  folder=$root/tests/cases/$run
   if [[ $run == reach=* ]]; then
-    name=small
+    folder=$root/tests/cases/small
     arguments+=("+reach=${run#reach=}")
   else
-    name=$run
-    tables="$build/tables/$name"
-    echo "run_core: model values of case $name"
-    python3 "$root/tests/unit/core/dump_core.py" "$root/tests/cases/$name" "$tables" > "$build/$name-model.log"
+    if [[ $run == *@* ]]; then
+      echo "run_core: case ${run%@*} at REACH ${run#*@}"
+      python3 "$root/tests/unit/core/reach_case.py" "${run%@*}" "${run#*@}" "$build/cases" > "$build/$run-case.log" \
+        || { echo "run_core: case $run failed, see $build/$run-case.log"; exit 1; }
+      folder=$build/cases/$run
+    fi
+    tables="$build/tables/$run"
+    echo "run_core: model values of case $run"
+    python3 "$root/tests/unit/core/dump_core.py" "$folder" "$tables" > "$build/$run-model.log"
     arguments+=("+tables=$tables" "+iterations=$tables/iter.hex")
   fi
   echo "run_core: $run, stall $stall%"
   log="$build/$run-$stall.log"
-  if (cd "$root" && timeout 1200 "$build/obj/tb_core_smoke" "+case=tests/cases/$name" "${arguments[@]}") > "$log" 2>&1 \
+  if (cd "$root" && timeout 1200 "$build/obj/tb_core_smoke" "+case=$folder" "${arguments[@]}") > "$log" 2>&1 \
      && tail -n 8 "$log" | grep -q "tb_core_smoke: PASS"; then
     passed=$((passed + 1))
   else
