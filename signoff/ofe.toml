@@ -99,3 +99,45 @@ reason = "The reciprocal is at most 2^23 - 2 (at m = 2^23, and 2^23 - 4,096 for 
 module = "ofe_tensor_inverse"
 text = ["rounded_01 > 20'sd131071", "rounded_01 < -20'sd131072"]
 reason = "The scaled -b is a 20-bit signed value and q is at most 2^23 - 2, so -b q rounds to no less than -131,072, and above 131,071 only for a scaled -b of 2^19 - 1. That odd value needs a shift of zero and a |b| of 524,287, above the largest window sum of 408,800."
+
+# Crossings between ring_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.copy_req", "u_ring.copy_ack", "u_ring.status_req", "u_ring.status_ack"]
+reason = "the four-phase request and acknowledge of the configuration copy and of the status copy, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage"]
+reason = "the asynchronous core reset pin, released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring.ring_rst_sync.stage"]
+reason = "the asynchronous ring reset pin, released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_hold"]
+to = ["u_ring.status_busy", "u_ring.status_frames", "u_ring.status_offset", "u_ring.status_reach", "u_ring.status_sat"]
+reason = "the status word is held in the core domain while the request stands and taken in the ring domain only once the synchronized acknowledge has arrived"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.answer_data", "u_ring.answer_copy", "u_ring.answer_start"]
+to = ["u_ring.cfg_height", "u_ring.cfg_lambda", "u_ring.cfg_load", "u_ring.cfg_origin", "u_ring.cfg_reach", "u_ring.cfg_width", "u_ring.cfg_start"]
+reason = "the answer is held in the ring domain from its acknowledge until the request falls, and the core takes it only in the cycle that the synchronized acknowledge arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.copy_want"]
+reason = "set with the request and held until the request falls, so the ring domain reads it only while the synchronized request stands"
+
+# Scan, stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flip-flops are swapped in after the floorplan and stitched after placement, so the RTL's scan outputs are tied low and its scan inputs unread"

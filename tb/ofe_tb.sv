@@ -1749,7 +1749,7 @@ module ofe_tb;
   function automatic longint pass_limit(input int reach);
     int r;
     r = (reach & 15) > 14 ? 14 : reach & 15;
-    if (config_lanes == 2) return 128 + (4 * r > 28 ? 4 * r - 28 : 0);
+    if (config_lanes == 2) return r <= 7 ? 128 : r == 8 ? 133 : 100 + 4 * r;
     return 65 + 2 * r > 66 ? 65 + 2 * r : 66;
   endfunction
 
@@ -1789,9 +1789,9 @@ module ofe_tb;
     logic [15:0] origins [4];
   } made_frame_t;
 
-  task automatic run_made_frames(input made_frame_t frames [4]);
+  task automatic run_made_frames(input made_frame_t frames [5]);
     longint pass_cycles;
-    for (int frame = 0; frame < 4 && frames[frame].width > 0; frame++) begin
+    for (int frame = 0; frame < 5 && frames[frame].width > 0; frame++) begin
       gap_percent = '{frames[frame].gap, frames[frame].gap, frames[frame].gap};
       ready_percent = frames[frame].ready;
       make_frame(frame % 2, frames[frame].name, frames[frame].width, frames[frame].height, frames[frame].lambda,
@@ -1813,7 +1813,7 @@ module ofe_tb;
   endtask
 
   task automatic run_reach();
-    made_frame_t frames [4];
+    made_frame_t frames [5];
 
     // Clamp every offset and put every sample beyond the reach, at REACH 15 and without stalls
     frames[0] = '{"far", 256, 64, 0, 15, 1'b0, 0, 100, '{16'h8080, 16'h7F7F, 16'h7F80, 16'h807F}};
@@ -1828,14 +1828,20 @@ module ofe_tb;
 
     // Clamp every offset the other way at REACH 7
     frames[3] = '{"far7", 128, 16, 1, 7, 1'b0, 5, 90, '{16'h7F7F, 16'h8080, 16'h807F, 16'h7F80}};
+
+    // Run REACH 8, whose two-lane passes take an odd 133 cycles, with a flat template
+    frames[4] = '{"reach8", 128, 16, 1, 8, 1'b1, 0, 100, '{16'h7F7F, 16'h8080, 16'h807F, 16'h7F80}};
     run_made_frames(frames);
   endtask
 
   // The frame that fails at REACH 8: flow-out columns 58 to 61 of every full strip are wrong
   task automatic run_reach8();
-    made_frame_t frames [4];
+    made_frame_t frames [5];
     frames[0] = '{"reach8", 128, 16, 1, 8, 1'b1, 0, 100, '{16'h7F7F, 16'h8080, 16'h807F, 16'h7F80}};
     frames[1].width = 0;
+    frames[2].width = 0;
+    frames[3].width = 0;
+    frames[4].width = 0;
     run_made_frames(frames);
   endtask
 
