@@ -283,6 +283,17 @@ the pipelines of the tensor unit and the lanes, all of them scan flip-flops. Two
 nearest the planned size. After the clock trees, hold repair and fill the routed block holds about
 140,000 cells.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the revision that fixed the two-lane phase of odd passes. The outline is fixed
+with it: the die is 362.88 x 181.44 um and the core 358.56 x 177.12 um (656 rows), sized for 62 % of
+the area that the macros and their 2 um halos leave (the Floorplan and clocking page derives it).
+From the freeze on, coverage of the RTL by the bench runs in CI, and a change to the RTL is made as
+an ECO on the routed database.
+
+The block is flat, so its timing needs no flat analysis across a hierarchy.
+
 Clocks and modes
 ----------------
 
