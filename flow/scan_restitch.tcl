@@ -6,7 +6,7 @@
 
 set block [ord::get_db_block]
 
-proc plain_name {name} { string map [list \\ ""] $name }
+source [file dirname [info script]]/scan_common.tcl
 
 proc centre_x {inst} {
     set box [$inst getBBox]
@@ -68,44 +68,6 @@ proc nearest_chain {flops} {
     return $ordered
 }
 
-proc output_net {inst pin} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block "scan_[plain_name [$inst getName]]_$pin"]
-        $iterm connect $net
-    }
-    return $net
-}
-
-# Remove a buffer that drives nothing, and what fed only it.
-proc remove_unloaded {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            if {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]] > 0} { return }
-        }
-    }
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
-    }
-    set output_nets {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend output_nets [$iterm getNet] }
-    }
-    odb::dbInst_destroy $inst
-    foreach net $output_nets {
-        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
-    }
-    foreach net $inputs {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
-                remove_unloaded [$iterm getInst]
-            }
-        }
-    }
-}
-
 # order each clock domain along its tree
 set ring_order [tree_order [[$block findBTerm ring_clk] getNet]]
 set core_order [tree_order [[$block findBTerm core_clk] getNet]]
@@ -119,7 +81,6 @@ if {[llength $ring_order] + [llength $core_order] != $flop_count} {
 
 # Keep each synchronizer's first stage directly ahead of its second stage, so that no chain ends
 # on a first stage.
-proc register_name {inst} { regsub {\$.*$} [plain_name [$inst getName]] "" }
 proc pair_synchronizers {order} {
     set by_name {}
     foreach inst $order { dict set by_name [register_name $inst] $inst }
@@ -171,7 +132,7 @@ set removed 0
 foreach name [lsort -unique $link_buffers] {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
-        remove_unloaded $inst
+        remove_unloaded $inst BUF*
         incr removed
     }
 }

@@ -2,7 +2,7 @@
 
 set block [ord::get_db_block]
 
-proc plain_name {name} { string map [list \\ ""] $name }
+source [file dirname [info script]]/scan_common.tcl
 
 # Follow a clock net back through buffers and clock gates to its port.
 proc clock_root {net} {
@@ -27,35 +27,6 @@ proc centre {inst} {
     set box [$inst getBBox]
     list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc output_net {inst pin} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block "scan_[plain_name [$inst getName]]_$pin"]
-        $iterm connect $net
-    }
-    return $net
-}
-
-# Remove a tie cell or buffer that no longer drives anything, and what fed only it.
-proc remove_unloaded {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            if {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]] > 0} { return }
-        }
-    }
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
-    }
-    odb::dbInst_destroy $inst
-    foreach net $inputs {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { remove_unloaded [$iterm getInst] }
-        }
-    }
 }
 
 # Order flip-flops in a snake of strips across a band, starting and ending at the west edge.
@@ -113,7 +84,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 # Keep each synchronizer's first stage directly ahead of its second stage, so that no chain
 # ends on a first stage and its output feeds nothing but the synchronizer.
-proc register_name {inst} { regsub {\$.*$} [plain_name [$inst getName]] "" }
 set by_name {}
 foreach chain $chains { foreach inst $chain { dict set by_name [register_name $inst] $inst } }
 set synchronizers 0
