@@ -22,6 +22,9 @@ CTS_INPUTS = $(BUILD)/place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/scan_restitch
 ROUTE_INPUTS = $(BUILD)/cts.odb $(LAYOUT_COMMON) flow/route.tcl
 ECO_INPUTS = $(BUILD)/route.odb $(LAYOUT_COMMON) flow/eco.tcl tools/routed_repair.tcl
 GDS_INPUTS = $(BUILD)/final.def scripts/make_gds.sh
+VIEWS_INPUTS = $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/final.gds constraints/func.sdc constraints/shift.sdc \
+	flow/settings.tcl flow/views.tcl flow/scan_chains.tcl scripts/make_views.sh tools/tools.mk
+DIE = $(shell sed -n 's/^set die_\(width\|height\) //p' flow/settings.tcl)
 
 # Run a stage unless the content of its inputs and its command match the stamp of its last run.
 define stage
@@ -40,7 +43,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route eco gds check route-check layout-check clock-report fourstate scan-shift \
+.PHONY: synth floorplan place cts route eco gds views check route-check layout-check clock-report fourstate scan-shift \
 	latency picture equivalence clean
 
 synth:
@@ -63,6 +66,11 @@ eco: route
 
 gds: eco
 	$(call stage,gds,$(GDS_INPUTS),scripts/make_gds.sh,$(BUILD)/final.gds)
+
+# GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the scan chains, checked against each other
+views: gds
+	$(call stage,views,$(VIEWS_INPUTS),PNR="$(PNR)" scripts/make_views.sh,$(BUILD)/views/ofe.v)
+	python3 scripts/check_views.py --views $(BUILD)/views --die $(DIE)
 
 # Router DRC, unrouted nets and slack of the final layout, against the pending list
 route-check: eco
@@ -114,10 +122,12 @@ equivalence: eco
 clean:
 	rm -rf $(BUILD)
 
-# Whole sign-off of the final layout
+# Whole sign-off of the final layout, then the own checks, which run whatever the sign-off gave
 .PHONY: signoff
-signoff: gds
-	signoff run signoff/ofe.toml --out build/signoff/ofe
+signoff: gds views
+	status=0; signoff run signoff/ofe.toml --out build/signoff/ofe || status=1; \
+	$(MAKE) check route-check layout-check clock-report equivalence scan-shift fourstate latency || status=1; \
+	exit $$status
 
 # Early sign-off of the placed design: constraints, exceptions and taps in every mode
 .PHONY: early signoff-bench model-check ci

@@ -61,11 +61,32 @@ Scan
 The block has 16 scan chains (``scan_in[15:0]`` to ``scan_out[15:0]``) stitched by placement and
 balanced in length. ``scan_en`` must be 0 in functional mode. The ``ring_clk`` flip-flops lead one
 chain, followed by a lockup latch. Shift at 200 MHz on both clocks. The chain description is written
-by the layout flow with the other hand-off views.
+with the other hand-off views.
 
 Hand-off views
 --------------
 
-``make`` builds the GDS, the LEF abstract, Liberty timing models at the slow and fast corners, the
-netlist, the SPEF and the SDC of each mode. The timing models are written one corner per session, from
-an SDC without driving cells, so that the fast view keeps the fast corner's clock-to-output delays.
+``make views`` builds the hand-off views of the final layout in ``build/ofe/views/`` and checks
+them against each other. The timing models are written one mode and corner per session, from an SDC
+without driving cells, so that the fast view keeps the fast corner's clock-to-output delays and the
+driver of the top is not counted twice.
+
+============================  ==============================================================
+File                          Contents
+============================  ==============================================================
+``ofe.gds``                   layout, with the SRAM macros as empty cells
+``ofe.lef``                   abstract, 362.88 x 181.44 um, supply pins on M9
+``ofe_func_ss.lib``           functional timing model at SS (0.63 V, 100 C)
+``ofe_func_ff.lib``           functional timing model at FF (0.77 V, 0 C)
+``ofe_shift_ss.lib``          scan shift timing model at SS
+``ofe_shift_ff.lib``          scan shift timing model at FF
+``ofe.v``                     netlist without taps and fill
+``ofe.spef``                  extracted parasitics
+``func.sdc``, ``shift.sdc``   constraints of each mode, port budgets resolved to a register clock pin
+``ofe_scan_chains.txt``       every chain's flip-flops in shift order, with clock and polarity
+============================  ==============================================================
+
+The models carry hold constraints of about 280 ps at the stream inputs at SS, because the clock
+tree inserts about 380 ps between ``core_clk`` and the registers. The top must balance its own tree
+to that latency. The scan flip-flops have an inverting output only, so the bit held at each position
+is the shifted bit or its inverse, as the chain description gives.
