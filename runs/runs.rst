@@ -12,4 +12,5 @@ Run  Commit     Stage       WNS     TNS (ns)  Hold   Overflow  DRC    Cells     
 003  70854ab    placement   +17.1   0         -10.2  -         -      134,833    slot-table schedulers
 004  5c05c64    ECO, GDS    +0.4    0         +1.6   0         0      140,370    two lanes, first route
 005  f209d87    sign-off    +7.5    0         +3.9   0         0      141,212    sign-off by groups
+006  ee40cbf    sign-off    +8.4    0         +1.6   0         0      140,634    frozen layout, rtl check
 ===  =========  ==========  ======  ========  =====  ========  =====  =========  ===========================
