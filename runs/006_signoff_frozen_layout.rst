@@ -79,13 +79,31 @@ row is taken off the pending list.
    random     pass  0 differences from the RTL in 64 random runs of 20000 cycles
    note: not a full proof: 1363 of 166332 compare points rest on 20000 random cycles
 
+Layout group
+------------
+
+The layout group ran with ``-j 4`` in 29 minutes and passed. The antenna check is not applicable,
+since the kit has no antenna rules. Power and IR drop are estimates, because the SRAM power is the
+specification's figure.
+
+::
+
+   PASS  placement    4 of 4 items passed, 59 s
+   PASS  grid         7 of 7 items passed, 114 s
+   PASS  macros       11 of 11 items passed, 132 s
+   PASS  routing      6 of 6 items passed, 1445 s
+   PASS  power        4 of 4 items passed, 1457 s
+   PASS  ir           2 of 2 items passed, 1738 s
+   ir drop/VDD 1.6923 % (at most 3), 11.8 mV
+   ir drop/VSS 1.4261 % (at most 3), 9.98 mV
+   power total 177.4 mW on the run test=workload, mode func, corner TT
+
 Not run on this layout
 ----------------------
 
-Placement, macros, grid, routing, antennas, power, IR drop, size, structure, crossings, equivalence,
-DRC and LVS were not run on this layout, for time. They passed in run 005 on the layout before the
-RTL fix, and CI holds this layout to the router's DRC, unrouted nets, the floorplan targets and the
-own equivalence proof.
+Size, structure, crossings, equivalence, DRC and LVS were not run on this layout, for time. They
+passed in run 005 on the layout before the RTL fix, and CI holds this layout to the router's DRC,
+unrouted nets, the floorplan targets and the own equivalence proof.
 
 Gate-level simulation (``gatesim``) was not run, for time. The whole run in one command was not
 tried again: its ``rtl`` check alone takes 43 GB, and the other checks run beside it.
