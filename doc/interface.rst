@@ -229,6 +229,10 @@ Stalls and ordering
 - Every stream can stall at any beat for any number of cycles. Results do not depend on stalls.
 - While ``flow_out_ready`` is low the block stops taking input once its two spare flow rows are full,
   and resumes without loss.
+- A strip starts only when every beat of the strip before it has transferred on every stream,
+  flow-out included. If the last of them is a pixel-in beat that transfers 200 or more cycles after
+  the strip's last flow-out beat, ``pix_in_ready`` rises for the next strip on the seventh
+  ``core_clk`` edge after that transfer, or on the eighth when the next strip begins a new level.
 - Ring writes during a frame are stored at once and take effect at the next frame start. Ring reads
   during a frame return the bank's current values and the latest status copy.
 - A ring packet and a status transfer that reach the status registers on the same ``ring_clk`` edge:

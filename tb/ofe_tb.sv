@@ -648,6 +648,14 @@ module ofe_tb;
   logic [63:0] flow_last_data = '0;
   bit streams_in_reset = 1'b0;
 
+  // Strip ends held on pixel-in
+  localparam int STRIP_END_GAP = 200;
+  localparam int STRIP_TURN_EDGES = 7;
+  bit strip_end_hold = 1'b0;
+  bit turn_pending = 1'b0;
+  longint turn_cycle = 0;
+  int turn_expected = 0;
+
   // Status that the registers must show, in the order REACH_COUNT, OFFSET_COUNT, SAT_COUNT, FRAME_COUNT
   int frames_owed = 0;
   int frames_since_reset = 0;
@@ -715,6 +723,40 @@ module ofe_tb;
     count_now = '{16'h0, 16'h0, 16'h0, 16'h0};
   endfunction
 
+  // Tell whether a pixel-in beat is the last of a strip that another strip of the frame follows,
+  // with the flow-out beat count up to that strip's end
+  function automatic bit strip_end_beat(input int slot, input int beat, output int flow_end, output bit new_level);
+    int pixels;
+    int flows;
+    pixels = 0;
+    flows = 0;
+    flow_end = 0;
+    new_level = 1'b0;
+    for (int n = 3; n >= 0; n--) begin
+      for (int s = 0; 64 * s < level_width(slot, n); s++) begin
+        pixels += 17 * (level_height(slot, n) + 47);
+        flows += level_height(slot, n) * (strip_width(level_width(slot, n), s) / 2);
+        if (beat == pixels - 1) begin
+          flow_end = flows;
+          new_level = 64 * (s + 1) >= level_width(slot, n);
+          return !(n == 0 && new_level);
+        end
+        if (beat < pixels) return 1'b0;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Hold the last pixel-in beat of a strip until its flow has left
+  function automatic bit held_at_strip_end(input int stream);
+    int flow_end;
+    bit new_level;
+    if (!strip_end_hold || stream != PIXEL) return 1'b0;
+    if (!strip_end_beat(plan[feed_frame[PIXEL]], feed_beat[PIXEL], flow_end, new_level)) return 1'b0;
+    if (flow_frame != feed_frame[PIXEL]) return flow_frame < feed_frame[PIXEL];
+    return flow_beat < flow_end || core_cycle < beat_cycle[flow_end - 1] + longint'(STRIP_END_GAP);
+  endfunction
+
   function automatic logic [127:0] idle_data(input int stream);
     return {draw(stream), draw(stream), draw(stream), draw(stream)};
   endfunction
@@ -727,7 +769,8 @@ module ofe_tb;
       settle_feed(stream);
       if (!core_rst_n) begin
         feed_offered[stream] = 1'b0;
-      end else if (!feed_offered[stream] && feed_frame[stream] < plan.size() && !chance(stream, gap_percent[stream])) begin
+      end else if (!feed_offered[stream] && feed_frame[stream] < plan.size() && !held_at_strip_end(stream) &&
+                   !chance(stream, gap_percent[stream])) begin
         feed_offered[stream] = 1'b1;
         feed_data[stream] = stream_beat(stream, plan[feed_frame[stream]], feed_beat[stream]);
 
@@ -752,14 +795,44 @@ module ofe_tb;
 
   function automatic void sample_inputs();
     logic [2:0] ready;
+    int flow_end;
+    bit new_level;
     ready = {homog_in_ready, cflow_in_ready, pix_in_ready};
     for (int stream = 0; stream < 3; stream++) begin
       if (feed_offered[stream] && ready[stream] === 1'b1) begin
+        if (stream == PIXEL && strip_end_hold &&
+            strip_end_beat(plan[feed_frame[PIXEL]], feed_beat[PIXEL], flow_end, new_level)) begin
+          turn_pending = 1'b1;
+          turn_cycle = core_cycle;
+          turn_expected = STRIP_TURN_EDGES + int'(new_level);
+        end
         feed_taken[stream]++;
         feed_beat[stream]++;
         feed_offered[stream] = 1'b0;
         last_activity_cycle = core_cycle;
       end
+    end
+  endfunction
+
+  // Time the next strip's pixel-in ready from the last beat of the strip before it
+  function automatic void check_strip_turn();
+    longint edges;
+    if (!turn_pending) return;
+
+    // Count edges from the one that took the beat, which follows the sample that saw it taken
+    edges = core_cycle - turn_cycle - 1;
+    if (!core_rst_n) begin
+      turn_pending = 1'b0;
+    end else if (pix_in_ready === 1'b1) begin
+      turn_pending = 1'b0;
+      note($sformatf("pixel-in ready of the next strip rose on edge %0d after the strip's last beat", edges));
+      if (edges != longint'(turn_expected)) begin
+        fail($sformatf("pixel-in ready of the next strip rose on edge %0d after the strip's last beat, expected edge %0d",
+                       edges, turn_expected));
+      end
+    end else if (edges >= longint'(turn_expected)) begin
+      turn_pending = 1'b0;
+      fail($sformatf("pixel-in ready of the next strip still low on edge %0d after the strip's last beat", edges));
     end
   endfunction
 
@@ -834,6 +907,7 @@ module ofe_tb;
       drive_ready();
       @(core_sample);
       check_core_quiet();
+      check_strip_turn();
       sample_inputs();
       sample_flow();
     end
@@ -1388,6 +1462,7 @@ module ofe_tb;
     if (error_count > 0) return;
     gap_percent = '{35, 50, 50};
     ready_percent = 60;
+    strip_end_hold = 1'b1;
     streams_restart(0);
     write_case_registers(0);
     write_start();
