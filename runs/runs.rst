@@ -13,4 +13,6 @@ Run  Commit     Stage       WNS     TNS (ns)  Hold   Overflow  DRC    Cells     
 004  5c05c64    ECO, GDS    +0.4    0         +1.6   0         0      140,370    two lanes, first route
 005  f209d87    sign-off    +7.5    0         +3.9   0         0      141,212    sign-off by groups
 006  ee40cbf    sign-off    +8.4    0         +1.6   0         0      140,634    frozen layout, rtl check
+007  ad4a8aa    sign-off    +8.4    0         +1.6   0         0      140,634    whole run, open on mutants
+008  4633e23    sign-off    -       -         -      -         -      -          bench and mutants, 86.7 %
 ===  =========  ==========  ======  ========  =====  ========  =====  =========  ===========================
