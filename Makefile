@@ -122,10 +122,12 @@ equivalence: eco
 clean:
 	rm -rf $(BUILD)
 
-# Whole sign-off of the final layout, then the own checks, which run whatever the sign-off gave
+# Whole sign-off of the final layout, then the own checks, which run whatever the sign-off gave.
+# At four jobs the sign-off peaks at about 73 GB, so a 47 GB machine needs swap for it.
+SIGNOFF_JOBS ?= 4
 .PHONY: signoff
 signoff: gds views
-	status=0; signoff run signoff/ofe.toml --out build/signoff/ofe || status=1; \
+	status=0; signoff run signoff/ofe.toml -j $(SIGNOFF_JOBS) --out build/signoff/ofe || status=1; \
 	$(MAKE) check route-check layout-check clock-report equivalence scan-shift fourstate latency || status=1; \
 	exit $$status
 
