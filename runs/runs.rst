@@ -15,5 +15,5 @@ Run  Commit     Stage       WNS     TNS (ns)  Hold   Overflow  DRC    Cells     
 006  ee40cbf    sign-off    +8.4    0         +1.6   0         0      140,634    frozen layout, rtl check
 007  ad4a8aa    sign-off    +8.4    0         +1.6   0         0      140,634    whole run, open on mutants
 008  4633e23    sign-off    -       -         -      -         -      -          bench and mutants, 86.7 %
-009  a2e5575    sign-off    +8.4    -         +1.6   -         -      140,634    whole run, stopped
+009  a2e5575    sign-off    +8.4    0         +1.6   0         0      140,634    whole run, SIGNOFF PASS
 ===  =========  ==========  ======  ========  =====  ========  =====  =========  ===========================
