@@ -423,6 +423,38 @@ module ofe_sequencer_fill #(
   end
 
 `ifndef SYNTHESIS
+  // Check that every column takes the words of its own group, from the bank or the macro output
+  logic [1:0] read_tag_parity;
+  logic [1:0] [4:0] read_tag_group;
+  logic [1:0][1:0] bank_tag_valid;
+  logic [1:0][1:0] bank_tag_parity;
+  logic [1:0][1:0] [4:0] bank_tag_group;
+
+  always_ff @(posedge clk) begin
+    read_tag_parity <= {read_tag_parity[0], read_parity};
+    read_tag_group <= {read_tag_group[0], read_group};
+    if (rst || strip_start) begin
+      bank_tag_valid <= '0;
+    end else if (return_valid[1]) begin
+      bank_tag_valid[return_bank[1]][return_half[1]] <= 1'b1;
+      bank_tag_parity[return_bank[1]][return_half[1]] <= read_tag_parity[1];
+      bank_tag_group[return_bank[1]][return_half[1]] <= read_tag_group[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && next_column.on) begin
+      for (int half = 0; half < 2; half++) begin
+        if (!(return_valid[1] && return_late[1] && return_half[1] == half[0])) begin
+          assert (bank_tag_valid[column_bank][half] && bank_tag_parity[column_bank][half] == next_column.parity
+                  && bank_tag_group[column_bank][half] == next_column.group)
+            else $error("fill: column %0d of pass parity %0d takes half %0d of another group's words", next_column.index,
+                        next_column.parity, half);
+        end
+      end
+    end
+  end
+
   // Check that every group is read in time: two cycles before its first column it is read or reading
   always_ff @(posedge clk) begin
     if (!rst && first_of_group) begin

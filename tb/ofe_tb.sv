@@ -1864,9 +1864,9 @@ module ofe_tb;
     logic [15:0] origins [4];
   } made_frame_t;
 
-  task automatic run_made_frames(input made_frame_t frames [5]);
+  task automatic run_made_frames(input made_frame_t frames [6]);
     longint pass_cycles;
-    for (int frame = 0; frame < 5 && frames[frame].width > 0; frame++) begin
+    for (int frame = 0; frame < 6 && frames[frame].width > 0; frame++) begin
       gap_percent = '{frames[frame].gap, frames[frame].gap, frames[frame].gap};
       ready_percent = frames[frame].ready;
       make_frame(frame % 2, frames[frame].name, frames[frame].width, frames[frame].height, frames[frame].lambda,
@@ -1888,7 +1888,7 @@ module ofe_tb;
   endtask
 
   task automatic run_reach();
-    made_frame_t frames [5];
+    made_frame_t frames [6];
 
     // Clamp every offset and put every sample beyond the reach, at REACH 15 and without stalls
     frames[0] = '{"far", 256, 64, 0, 15, 1'b0, 0, 100, '{16'h8080, 16'h7F7F, 16'h7F80, 16'h807F}};
@@ -1906,17 +1906,21 @@ module ofe_tb;
 
     // Run REACH 8, whose two-lane passes take an odd 133 cycles, with a flat template
     frames[4] = '{"reach8", 128, 16, 1, 8, 1'b1, 0, 100, '{16'h7F7F, 16'h8080, 16'h807F, 16'h7F80}};
+
+    // Run REACH 14, whose two-lane fill of a pass ends after the next pass's first band reads
+    frames[5] = '{"reach14", 128, 16, 1, 14, 1'b1, 0, 100, '{16'h0, 16'h0, 16'h0, 16'h0}};
     run_made_frames(frames);
   endtask
 
   // The frame that fails at REACH 8: flow-out columns 58 to 61 of every full strip are wrong
   task automatic run_reach8();
-    made_frame_t frames [5];
+    made_frame_t frames [6];
     frames[0] = '{"reach8", 128, 16, 1, 8, 1'b1, 0, 100, '{16'h7F7F, 16'h8080, 16'h807F, 16'h7F80}};
     frames[1].width = 0;
     frames[2].width = 0;
     frames[3].width = 0;
     frames[4].width = 0;
+    frames[5].width = 0;
     run_made_frames(frames);
   endtask
 
