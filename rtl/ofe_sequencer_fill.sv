@@ -121,9 +121,13 @@ module ofe_sequencer_fill #(
   } column_t;
 
   column_t ahead;
+  logic    ahead_gap;
+  logic    gap_parity;
 
   always_comb begin
     ahead = '0;
+    ahead_gap = 1'b0;
+    gap_parity = 1'b0;
     for (int parity = 0; parity < 2; parity++) begin
       logic signed [9:0] time_next;
       logic signed [9:0] index;
@@ -139,6 +143,10 @@ module ofe_sequencer_fill #(
         ahead.on = 1'b1;
         ahead.parity = parity[0];
         ahead.index = 7'(index);
+      end
+      if (record_valid[parity] && !present && index >= 0 && index < 10'(columns)) begin
+        ahead_gap = 1'b1;
+        gap_parity = parity[0];
       end
     end
     if (ahead.index == 7'd0) begin
@@ -253,8 +261,12 @@ module ofe_sequencer_fill #(
     end
     if (ahead.on && ahead.parity == next_parity) begin
       next_open = next_group <= ahead.group + 5'd1;
+    end else if (ahead.on) begin
+      next_open = next_group == '0 && ahead.last;
     end else begin
-      next_open = next_group == '0 && (!ahead.on || ahead.last);
+      // A cycle between two slowed columns counts as the column before it. Opening the next pass here
+      // would reload the bank of the group before the last while its columns are still to come.
+      next_open = next_group == '0 && (!ahead_gap || last_group == record_last_group[gap_parity]);
     end
     next_read = next_pending[next_parity] && next_open;
     next_late = look.on && (look.position == 2'd0 || look.index == 7'd0) && look.parity == next_parity
