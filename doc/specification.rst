@@ -286,11 +286,16 @@ nearest the planned size. After the clock trees, hold repair and fill the routed
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the revision that fixed the two-lane phase of odd passes. The outline is fixed
-with it: the die is 362.88 x 181.44 um and the core 358.56 x 177.12 um (656 rows), sized for 62 % of
-the area that the macros and their 2 um halos leave (the Floorplan and clocking page derives it).
-From the freeze on, coverage of the RTL by the bench runs in CI, and a change to the RTL is made as
-an ECO on the routed database.
+The RTL was first frozen at the revision that fixed the two-lane phase of odd passes. The outline is
+fixed with it: the die is 362.88 x 181.44 um and the core 358.56 x 177.12 um (656 rows), sized for
+62 % of the area that the macros and their 2 um halos leave (the Floorplan and clocking page derives
+it). From the freeze on, coverage of the RTL by the bench runs in CI.
+
+After that freeze the two-lane core bench at ``REACH`` 14 showed register-file columns filled with
+band words of the next pass, and the fill scheduler was corrected. No view had been handed off from
+the first freeze, and the flow rebuilds the block from the RTL in about five minutes with the same
+outline, so the fix was taken into a full rebuild rather than an ECO. The RTL is frozen again at
+that fix. A later change to the RTL is made as an ECO on the routed database.
 
 The block is flat, so its timing needs no flat analysis across a hierarchy.
 
