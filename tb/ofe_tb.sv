@@ -1910,6 +1910,15 @@ module ofe_tb;
     // Run REACH 14, whose two-lane fill of a pass ends after the next pass's first band reads
     frames[5] = '{"reach14", 128, 16, 1, 14, 1'b1, 0, 100, '{16'h0, 16'h0, 16'h0, 16'h0}};
     run_made_frames(frames);
+    if (error_count > 0) return;
+
+    // Run the model's REACH 14 case without stalls, whose strips' right columns sample the last
+    // register-file columns of a pass
+    load_case(0, "reach14");
+    if (error_count > 0) return;
+    gap_percent = '{0, 0, 0};
+    ready_percent = 100;
+    run_made_frame(0, 7, 1'b0);
   endtask
 
   // The frame that fails at REACH 8: flow-out columns 58 to 61 of every full strip are wrong

@@ -190,6 +190,23 @@ def object_frames(seed, width, height, object_start, object_shift):
     return previous, current, (u, np.zeros((height, width)))
 
 
+def striped_object_frames(seed, width, height, motion, object_start, object_shift, period):
+    background = make_texture(seed, width + 2 * CANVAS_MARGIN, height + 2 * CANVAS_MARGIN)
+    texture = make_texture(seed + 1, width + 2 * CANVAS_MARGIN, height + 2 * CANVAS_MARGIN)
+
+    # Move the background by the motion, and an object from object_start of every period by
+    # object_shift more, so that the right columns of each strip move further than its centre
+    u, v = motion.flow(width, height)
+    current = render(background, width, height)
+    previous = render(background, width, height, u, v)
+    object_current = render(texture, width, height)
+    object_previous = render(texture, width, height, u + object_shift, v)
+    inside = np.arange(width) % period >= object_start
+    current[:, inside] = object_current[:, inside]
+    previous[:, inside] = object_previous[:, inside]
+    return previous, current, (np.where(inside, u + object_shift, u), v)
+
+
 # Cases
 
 @dataclass
@@ -201,6 +218,7 @@ class Case:
     homography: Motion = field(default_factory=Motion)
     object_start: int = 0
     object_shift: int = 0
+    object_period: int = 0
     patch: tuple = None
 
 
@@ -228,12 +246,18 @@ def case_list():
              41, clamp_motion, clamp_motion, patch=(-64, 31, 40, 960)),
         Case("boundary", model.Registers(128, 32, 64, 2), 53, object_start=72, object_shift=-40),
         Case("offsets", model.Registers(128, 32, 64, 2), 61, offsets_motion, offsets_motion),
+        Case("reach14", model.Registers(128, 32, 64, 14), 71, offsets_motion, offsets_motion,
+             object_start=44, object_shift=14, object_period=64),
     ]
 
 
 def case_frames(case):
     width, height = case.registers.frame_width, case.registers.frame_height
-    if case.object_shift:
+    if case.object_period:
+        previous, current, truth = striped_object_frames(case.seed, width, height, case.motion,
+                                                         case.object_start, case.object_shift,
+                                                         case.object_period)
+    elif case.object_shift:
         previous, current, truth = object_frames(case.seed, width, height, case.object_start,
                                                  case.object_shift)
     else:
