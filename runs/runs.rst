@@ -16,4 +16,6 @@ Run  Commit     Stage       WNS     TNS (ns)  Hold   Overflow  DRC    Cells     
 007  ad4a8aa    sign-off    +8.4    0         +1.6   0         0      140,634    whole run, open on mutants
 008  4633e23    sign-off    -       -         -      -         -      -          bench and mutants, 86.7 %
 009  a2e5575    sign-off    +8.4    0         +1.6   0         0      140,634    whole run, SIGNOFF PASS
+010  92104ec    sign-off    +8.8    0         +3.6   0         0      144,712    fill fix, fails mutants
+011  062af5f    sign-off    -       -         -      -         -      -          reach14 case, 86.7 %
 ===  =========  ==========  ======  ========  =====  ========  =====  =========  ===========================
