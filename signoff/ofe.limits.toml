@@ -83,3 +83,16 @@ load_ff = 4
 figure = "frame_cycles_per_4_lanes"
 value = "(bench_pass_cycles * 172260 + bench_strip_cycles * 113) * bench_lanes / 4"
 max = 12375000
+
+# Outline fixed at RTL freeze: 362.88 x 181.44 um, a 2:1 rectangle sized for 62 % starting
+# utilization of the area that the macros and their halos leave.
+[[goal]]
+figure = "die_area_um2"
+min = 65840
+max = 65842
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.999
+max = 2.001
