@@ -122,12 +122,18 @@ equivalence: eco
 clean:
 	rm -rf $(BUILD)
 
-# Whole sign-off of the final layout, then the own checks, which run whatever the sign-off gave.
-# At four jobs the sign-off peaks at about 73 GB, so a 47 GB machine needs swap for it.
+# Whole sign-off of the final layout, then the own checks, which run whatever the sign-off gave. The
+# memory check says first what the run needs, from the peak that the last whole run measured, and
+# stops where memory and swap together fall short. Add --record or --release with SIGNOFF_FLAGS.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_NEED_GB ?= 85
+SIGNOFF_MEASURED ?= run 010
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT ?= build/signoff/ofe
 .PHONY: signoff
 signoff: gds views
-	status=0; signoff run signoff/ofe.toml -j $(SIGNOFF_JOBS) --out build/signoff/ofe || status=1; \
+	python3 scripts/check_memory.py --need-gb $(SIGNOFF_NEED_GB) --jobs $(SIGNOFF_JOBS) --measured "$(SIGNOFF_MEASURED)"
+	status=0; signoff run signoff/ofe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) check route-check layout-check clock-report equivalence scan-shift fourstate latency || status=1; \
 	exit $$status
 
