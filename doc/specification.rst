@@ -177,10 +177,13 @@ columns ``-r`` to ``64 + r`` of the pass's window, one per cycle, and the lanes 
 columns of update drain. The reach ``r`` is the ``REACH`` register, with 15 taken as 14: a pixel needs
 ``2r + 2`` columns at once, and the 32-column file, written one column per cycle and read one cycle after
 the write, can hold them for a read only up to ``r = 14``.
-With two lanes ``P`` is 128 up to ``r = 7``, 133 at ``r = 8`` and ``100 + 4r`` above that. At
-``r = 8`` the flow SRAM's slots leave no shorter pass that keeps both latency intervals and the
-register-file fill intact. Each iteration's reads and writes keep their own phase across passes of
-any length, odd ones included. A 4K frame has 172,260 rows in its strips (one pass each)
+With two lanes a pass has 128 pixel slots, two for each column, and four drain slots for the last
+two columns. ``P`` is 128 up to ``r = 7``, 135 at ``r = 8``, 149 at ``r = 12`` and ``100 + 4r`` at
+the other values above 7. A pass that follows the one before at 128 cycles takes over its drain
+slots, and the lanes then complete columns 62 and 63 of the pass before in its first slots. A pass
+never follows at 129 to 134 cycles or at 147 or 148: the drain slots would be cut short, or the last
+flow writes of the pass before would take the slots of the first flow reads. Each iteration's reads
+and writes keep their own phase across passes of any length, odd ones included. A 4K frame has 172,260 rows in its strips (one pass each)
 and 113 strips, so with ``S`` the cycles that a strip takes beyond ``Hn P`` (preload, the eleven
 passes of wavefront fill and drain, and the last drain) the frame takes ``172,260 P + 113 S``
 cycles. Scaled to four lanes, ``(172,260 P + 113 S) LANES / 4`` must not exceed 12,375,000 (one
@@ -197,10 +200,9 @@ Two intervals are bounded, per flow word of 8 pixels:
 - from the warp read of the newest flow word in a window to the write of the window centre's word:
   at most 28 cycles with four lanes and 36 with two, which the wavefront covers with a pass of margin.
 
-RTL assertions check both, and the core bench measures both. With two lanes both bounds hold only
-while a pass takes 128 cycles, that is up to ``r = 7``: from ``r = 8`` the writes of a pass's last
-word fall into the next pass (26 and 41 cycles measured at ``r = 8``, 49 and 64 at ``r = 14``), and
-the assertions leave those writes out. This is an open deviation from the 22-cycle limit.
+RTL assertions check both on every write, and the core bench measures both at every ``REACH``
+value that ``make latency`` lists. Every pass writes its last word itself, at the same point of its
+own schedule whatever the pass length, so the intervals do not grow with ``r``.
 
 Structure
 ---------

@@ -110,11 +110,14 @@ module ofe_lane #(
     end
   end
 
-  // Pass before, whose columns 62 and 63 are completed in slots 0 and 1 with two lanes
+  // Pass before, whose columns 62 and 63 are completed in slots 0 and 1 with two lanes when the next
+  // pass follows at 128 cycles. A longer pass has its own drain slots (x = 64 and 65), and the next
+  // pass then leaves those columns alone, so that no pixel is updated twice.
   logic drain_ok;
 
   if (SETS > 1) begin : merged_drain
     logic               pass_seen;
+    logic               own_drain;
     logic               previous_valid;
     logic signed [14:0] previous_row;
     logic        [12:0] previous_rows;
@@ -125,10 +128,14 @@ module ofe_lane #(
     always_ff @(posedge clk) begin
       if (rst) begin
         pass_seen <= 1'b0;
+        own_drain <= 1'b0;
         previous_valid <= 1'b0;
       end else if (pass_load) begin
         pass_seen <= 1'b1;
-        previous_valid <= pass_seen;
+        own_drain <= 1'b0;
+        previous_valid <= pass_seen && !own_drain;
+      end else if (pixel_valid && pixel_x[6]) begin
+        own_drain <= 1'b1;
       end
     end
 

@@ -79,11 +79,12 @@ module ofe_sequencer #(
   input  logic [LANES-1:0]              lane_upd_sat
 );
 
-  // With two lanes a pass has 128 pixel slots, two per column, and the drain of the last two columns
-  // moves into the first slots of the next pass, so a strip ends with a pass of four slots.
+  // With two lanes a pass has 128 pixel slots, two per column, and four drain slots for the last two
+  // columns. A pass that follows at 128 cycles takes the drain slots over and completes those columns
+  // in its own first slots, so a strip ends with a pass of four slots.
   localparam bit MERGED = LANES == 2;
   localparam int LANE_TAIL = MERGED ? 160 : 96;
-  localparam int SLOT_LAST = MERGED ? 127 : 65;
+  localparam int SLOT_LAST = MERGED ? 131 : 65;
 
   // Cycles from the last commit until every unit is done with the strip's last pass (at r = 14)
   localparam int STRIP_TAIL = 160;
@@ -228,8 +229,10 @@ module ofe_sequencer #(
     assign pass_cycles = (reach == 4'd0) ? 8'd66 : 8'(fill_columns);
   end
 
-  // Register the readiness of the next pass. With two lanes a pass may not follow the one before by
-  // 131 or 132 cycles: the last writes of that pass would then leave no slot for the first warp reads.
+  // Register the readiness of the next pass. With two lanes a pass follows the one before by 128 cycles
+  // or by at least 135 but not 147 or 148. From 129 to 131 cycles it would cut the drain slots short,
+  // and from 132 to 134 and at 147 and 148 the last flow writes of the pass before would leave no slot
+  // for the first reads of the new one.
   logic [12:0] tmpl_need;
   logic [12:0] tens_need;
   logic [12:0] flow_need;
@@ -254,7 +257,9 @@ module ofe_sequencer #(
     tens_ready <= tens_rows_done >= tens_need;
     flow_ready <= flow_rows_loaded >= flow_need;
     offset_ready <= offset_valid || pass_next >= level_rows;
-    gap_ready <= 9'(since_commit) + 9'd1 >= 9'(pass_cycles) && !(MERGED && (since_commit == 8'd130 || since_commit == 8'd131));
+    gap_ready <= 9'(since_commit) + 9'd1 >= 9'(pass_cycles)
+                 && !(MERGED && ((since_commit >= 8'd128 && since_commit <= 8'd133) || since_commit == 8'd146
+                                 || since_commit == 8'd147));
   end
 
   // Commit the next pass
@@ -335,7 +340,7 @@ module ofe_sequencer #(
   // Count down to the first pixel slot, t0 = commit + COMMIT_LEAD + 2r + 1
   logic  [6:0] slot_wait;
   logic        slot_armed;
-  logic  [6:0] slot_x;
+  logic  [7:0] slot_x;
   logic        slot_active;
   logic [12:0] slot_row;
   logic [12:0] slot_dx;
@@ -368,8 +373,8 @@ module ofe_sequencer #(
         slot_active <= 1'b1;
         slot_x <= '0;
       end else if (slot_active) begin
-        slot_x <= slot_x + 7'd1;
-        if (slot_x == 7'(SLOT_LAST) || (slot_mini && slot_x == 7'd3)) begin
+        slot_x <= slot_x + 8'd1;
+        if (slot_x == 8'(SLOT_LAST) || (slot_mini && slot_x == 8'd3)) begin
           slot_active <= 1'b0;
         end
       end
@@ -421,8 +426,8 @@ module ofe_sequencer #(
       role_start <= '0;
       lanes_on <= 1'b1;
     end else begin
-      role_valid <= {role_valid[1:0], slot_first || (slot_active && slot_x != 7'(SLOT_LAST)
-                                                                  && !(slot_mini && slot_x == 7'd3))};
+      role_valid <= {role_valid[1:0], slot_first || (slot_active && slot_x != 8'(SLOT_LAST)
+                                                                  && !(slot_mini && slot_x == 8'd3))};
       role_start <= {role_start[1:0], slot_first};
       lanes_on <= lane_tail != '0 || slot_armed || slot_active;
     end
@@ -430,10 +435,10 @@ module ofe_sequencer #(
 
   always_ff @(posedge clk) begin
     if (MERGED) begin
-      role_x <= {role_x[1:0], slot_first ? 7'd0 : 7'((slot_x + 7'd1) >> 1)};
+      role_x <= {role_x[1:0], slot_first ? 7'd0 : 7'((slot_x + 8'd1) >> 1)};
       role_iteration <= !slot_first && !slot_x[0];
     end else begin
-      role_x <= {role_x[1:0], slot_first ? 7'd0 : slot_x + 7'd1};
+      role_x <= {role_x[1:0], slot_first ? 7'd0 : 7'(slot_x + 8'd1)};
       role_iteration <= 1'b0;
     end
   end
@@ -513,5 +518,24 @@ module ofe_sequencer #(
       stat_offset <= frame_offset;
     end
   end
+
+`ifndef SYNTHESIS
+  // The check starts once the synchronized reset has been high and stays off while it is high or unknown
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Check that with two lanes a pass never follows the one before at a forbidden distance
+  always_ff @(posedge clk) begin
+    if (rst === 1'b0 && reset_seen && MERGED && commit && since_commit != '1) begin
+      assert (!((since_commit >= 8'd129 && since_commit <= 8'd134) || since_commit == 8'd147 || since_commit == 8'd148))
+        else $error("sequencer: pass follows the one before by %0d cycles", since_commit);
+    end
+  end
+`endif
 
 endmodule

@@ -49,7 +49,8 @@ module ofe_sequencer_flow #(
   // Stream s (iteration s + 1) of record p uses macro (p + s) mod 2 in role s / 2. With four lanes a
   // role is a lane pair, and lanes 2 and 3 take their slots two cycles after lanes 0 and 1. With two
   // lanes a role is an iteration: slots alternate between them, a pixel every two cycles, and the last
-  // two columns of a row complete in the first slots of the next pass.
+  // two columns of a row complete in drain slots at the pass's end, which are the first slots of the
+  // next pass when that follows at 128 cycles.
   localparam bit MERGED = LANES == 2;
   localparam int SKEW = MERGED ? 1 : 2;
   localparam int SPACE = MERGED ? 2 : 1;
@@ -58,7 +59,6 @@ module ofe_sequencer_flow #(
   localparam int OLD_FIRST = MERGED ? 12 : 11;
   localparam int OLD_LAST = MERGED ? 14 : 12;
   localparam int WRITE_FIRST = MERGED ? 33 : 24;
-  localparam int DRAIN_WRITE = 17;
 
   logic [2:0] last_word;
 
@@ -118,8 +118,7 @@ module ofe_sequencer_flow #(
   end
 
   // Slot table: for record p, macro m and role r the stream is 2r + (m ^ p), and u = q - SKEW r.
-  // Writes are fixed, at u = 8i + 24 (four lanes) or 16i + 33 (two lanes, with word 7 at u = 17 of
-  // the next pass). A warp read takes u = PERIOD i - 3 or, with the first pixel taken from the macro
+  // Writes are fixed, at u = 8i + 24 (four lanes) or 16i + 33 (two lanes). A warp read takes u = PERIOD i - 3 or, with the first pixel taken from the macro
   // output, PERIOD i - 2; an old read takes 8j + 11 or 8j + 12 (word 0 from u = 2 once the other pass
   // has finished with the register), or 16j + 12 to 16j + 14. Writes are granted first, then reads in
   // their last cycle, then warp before old and role 0 before role 1, then drain and load. The table is
@@ -137,7 +136,6 @@ module ofe_sequencer_flow #(
   logic     [1:0][1:0][1:0]      write_now;
   logic     [1:0][1:0][1:0][2:0] write_word;
   logic     [1:0][1:0][1:0][2:0] write_bank;
-  logic     [1:0][1:0][1:0]      write_drain;
   logic     [1:0][1:0][1:0]      warp_done;
   logic     [1:0][1:0][1:0]      old_done;
   logic     [1:0][1:0][1:0]      warp_grant;
@@ -162,26 +160,18 @@ module ofe_sequencer_flow #(
           logic signed [9:0] u_other;
           logic signed [9:0] v;
           logic        [1:0] stream;
-          logic        [1:0] drained;
           logic              old_free;
-          logic              drain;
           stream = 2'(2 * role + (macro ^ parity));
-          drained = 2'(2 * role + (macro ^ parity ^ 1));
           u = 10'($signed(next_q[parity])) - 10'(SKEW * role);
           u_other = 10'($signed(next_q[1 - parity])) - 10'(SKEW * role);
           old_free = !next_valid[1 - parity] || u_other >= 10'sd75;
 
-          // Write of word (u - WRITE_FIRST) / PERIOD; with two lanes word 7 waits for the next pass
+          // Write of word (u - WRITE_FIRST) / PERIOD
           v = u - 10'(WRITE_FIRST);
-          drain = MERGED && u == 10'(DRAIN_WRITE) && next_valid[1 - parity] && old_inside[1 - parity][drained]
-                  && last_word == 3'd7;
-          write_drain[parity][macro][role] <= drain;
-          write_word[parity][macro][role] <= drain ? 3'd7 : 3'(v >>> SHIFT);
-          write_now[parity][macro][role] <= drain
-                                            || (next_valid[parity] && old_inside[parity][stream] && v >= 0
-                                                && (v & 10'(PERIOD - 1)) == 0 && 6'(v >>> SHIFT) <= 6'(last_word)
-                                                && !(MERGED && (v >>> SHIFT) == 10'sd7));
-          write_bank[parity][macro][role] <= drain ? old_bank[1 - parity][drained] : old_bank[parity][stream];
+          write_word[parity][macro][role] <= 3'(v >>> SHIFT);
+          write_now[parity][macro][role] <= next_valid[parity] && old_inside[parity][stream] && v >= 0
+                                            && (v & 10'(PERIOD - 1)) == 0 && 6'(v >>> SHIFT) <= 6'(last_word);
+          write_bank[parity][macro][role] <= old_bank[parity][stream];
 
           // Warp read of word (u + 3) / PERIOD, at 3 or 2 cycles before its first pixel
           v = u + 10'sd3;
@@ -331,7 +321,8 @@ module ofe_sequencer_flow #(
 
   // Consumers per role: warp pixel x at u = SPACE x, old pixel p at u = SPACE p + OLD_USE, result of
   // pixel p at u = SPACE p + RESULT_USE. With two lanes the old pixels and results of columns 62 and 63
-  // of the pass before come at u = 12 and 14, and 15 and 17.
+  // come at u = 140 and 142, and 143 and 145. When the next pass follows at 128 cycles, that is its
+  // u = 12 and 14, and 15 and 17, and it selects them again for the pass before.
   localparam int OLD_USE = MERGED ? 16 : 14;
   localparam int RESULT_USE = MERGED ? 19 : 17;
 
@@ -389,14 +380,14 @@ module ofe_sequencer_flow #(
     end
   end
 
-  // With two lanes a role's results shift in only in its own slots, so that word 7 can wait
+  // With two lanes a role's results shift in only in its own slots
   always_ff @(posedge clk) begin
     for (int role = 0; role < 2; role++) begin
       result_on[role] <= 1'b0;
       for (int parity = 0; parity < 2; parity++) begin
         logic signed [9:0] u;
         u = 10'($signed(next_q[parity])) - 10'(SKEW * role);
-        if (next_valid[parity] && u[0] && u >= 10'sd15 && u <= (record_mini[parity] ? 10'sd17 : 10'sd141)) begin
+        if (next_valid[parity] && u[0] && u >= 10'sd15 && u <= (record_mini[parity] ? 10'sd17 : 10'sd145)) begin
           result_on[role] <= 1'b1;
         end
       end
@@ -555,11 +546,8 @@ module ofe_sequencer_flow #(
       rows_final <= '0;
     end else begin
       for (int parity = 0; parity < 2; parity++) begin
-        if (write_now[parity][1 - parity][1] && !write_drain[parity][1 - parity][1] && write_word[parity][1 - parity][1] == last_word) begin
+        if (write_now[parity][1 - parity][1] && write_word[parity][1 - parity][1] == last_word) begin
           rows_final <= record_row[parity] - 13'd10;
-        end
-        if (write_now[parity][parity][1] && write_drain[parity][parity][1]) begin
-          rows_final <= record_row[1 - parity] - 13'd10;
         end
       end
     end
@@ -583,10 +571,8 @@ module ofe_sequencer_flow #(
       for (int parity = 0; parity < 2; parity++) begin
         for (int role = 0; role < 2; role++) begin
           if (write_now[parity][macro][role]) begin
-            logic source;
-            source = write_drain[parity][macro][role] ? !parity[0] : parity[0];
-            write_stream[macro] = 2'(2 * role + (macro ^ source));
-            write_row[macro] = 14'(record_row[source]) - 14'(3 * (2 * role + (macro ^ source)) + 2);
+            write_stream[macro] = 2'(2 * role + (macro ^ parity));
+            write_row[macro] = 14'(record_row[parity]) - 14'(3 * (2 * role + (macro ^ parity)) + 2);
             write_index[macro] = write_word[parity][macro][role];
           end
         end
@@ -635,12 +621,11 @@ module ofe_sequencer_flow #(
             assert (!write_now[parity][macro][role]
                     || !(write_now[1 - parity][macro][0] || write_now[1 - parity][macro][1] || write_now[parity][macro][1 - role]))
               else $error("flow: two writes on macro %0d", macro);
-            if (write_now[parity][macro][role] && !write_drain[parity][macro][role]) begin
+            if (write_now[parity][macro][role]) begin
               // Check the old read to write interval
               assert (8'(now - old_stamp[macro][role][write_word[parity][macro][role]]) <= 8'd22)
                 else $error("flow: old read to write interval over 22 cycles");
-              // Check the warp read to write interval, where the window's newest row was read. With two
-              // lanes word 7 completes in the next pass and is left out.
+              // Check the warp read to write interval, where the window's newest row was read
               assert (!warp_inside[parity][2 * role + (macro ^ parity)]
                       || 8'(now - warp_stamp[macro][role][write_word[parity][macro][role]]) <= 8'(MERGED ? 36 : 28))
                 else $error("flow: warp read to write interval over the bound");

@@ -1824,7 +1824,7 @@ module ofe_tb;
   function automatic longint pass_limit(input int reach);
     int r;
     r = (reach & 15) > 14 ? 14 : reach & 15;
-    if (config_lanes == 2) return r <= 7 ? 128 : r == 8 ? 133 : 100 + 4 * r;
+    if (config_lanes == 2) return r <= 7 ? 128 : r == 8 ? 135 : r == 12 ? 149 : 100 + 4 * r;
     return 65 + 2 * r > 66 ? 65 + 2 * r : 66;
   endfunction
 
@@ -1904,7 +1904,7 @@ module ofe_tb;
     // Clamp every offset the other way at REACH 7
     frames[3] = '{"far7", 128, 16, 1, 7, 1'b0, 5, 90, '{16'h7F7F, 16'h8080, 16'h807F, 16'h7F80}};
 
-    // Run REACH 8, whose two-lane passes take an odd 133 cycles, with a flat template
+    // Run REACH 8, whose two-lane passes take an odd 135 cycles, with a flat template
     frames[4] = '{"reach8", 128, 16, 1, 8, 1'b1, 0, 100, '{16'h7F7F, 16'h8080, 16'h807F, 16'h7F80}};
 
     // Run REACH 14, whose two-lane fill of a pass ends after the next pass's first band reads

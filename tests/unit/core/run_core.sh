@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Core smoke runs in Verilator
 #
-# Usage: [LANES=2] tests/unit/core/run_core.sh [CASE[:STALL_PERCENT] ...]
+# Usage: [LANES=2] tests/unit/core/run_core.sh [CASE[+HOLD_PERCENT][:STALL_PERCENT] ...]
 # A case named reach=N runs case small with REACH N and checks only the slot assertions. A case named
 # NAME@N is case NAME written again by the reference model with REACH N, and is checked in full.
 # LANES selects the build's lane count (4 by default).
@@ -32,8 +32,10 @@ passed=0
 failed=0
 for run in $cases; do
   stall=0
+  hold=0
   [[ $run == *:* ]] && { stall=${run#*:}; run=${run%%:*}; }
-  arguments=("+stall=$stall")
+  [[ $run == *+* ]] && { hold=${run#*+}; run=${run%%+*}; }
+  arguments=("+stall=$stall" "+hold=$hold")
   folder=$root/tests/cases/$run
   if [[ $run == reach=* ]]; then
     folder=$root/tests/cases/small
@@ -50,8 +52,9 @@ for run in $cases; do
     python3 "$root/tests/unit/core/dump_core.py" "$folder" "$tables" > "$build/$run-model.log"
     arguments+=("+tables=$tables" "+iterations=$tables/iter.hex")
   fi
-  echo "run_core: $run, stall $stall%"
+  echo "run_core: $run, stall $stall%, pass hold $hold%"
   log="$build/$run-$stall.log"
+  [[ $hold != 0 ]] && log="$build/$run+$hold-$stall.log"
   if (cd "$root" && timeout 1200 "$build/obj/tb_core_smoke" "+case=$folder" "${arguments[@]}") > "$log" 2>&1 \
      && tail -n 8 "$log" | grep -q "tb_core_smoke: PASS"; then
     passed=$((passed + 1))

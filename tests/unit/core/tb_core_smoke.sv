@@ -271,6 +271,7 @@ module tb_core_smoke #(
       $display("tb_core_smoke: FIGURE strip_cycles %0d", strip_cycles);
     end
     report_latency();
+    report_distances();
 
     // Counters over the ring
     repeat (40) @(negedge ring_clk);
@@ -583,12 +584,7 @@ module tb_core_smoke #(
       address = int'(dut.flow_sram_addr[macro]);
       newest = ((address / 8 + 1) % 8) * 8 + address % 8;
       row = int'(dut.u_flow.write_row[macro]);
-      late = 1'b0;
-      for (int parity = 0; parity < 2; parity++) begin
-        for (int role = 0; role < 2; role++) begin
-          late |= dut.u_flow.write_now[parity][macro][role] && dut.u_flow.write_drain[parity][macro][role];
-        end
-      end
+      late = dut.u_flow.write_index[macro] == 3'd7;
       if (dut.flow_sram_ce[macro] && !dut.flow_sram_we[macro] && dut.u_flow.decide_kind[macro] == 2'd0) begin
         warp_read_at[macro][address] = cycle;
       end
@@ -623,6 +619,43 @@ module tb_core_smoke #(
     if (dut.u_sequencer.strip_start) strip_rows_now <= int'(dut.u_sequencer.level_rows);
   end
 
+  // Hold the sequencer's gap check low at random, so that passes follow at many distances
+  int hold_percent;
+
+  initial begin
+    if (!$value$plusargs("hold=%d", hold_percent)) hold_percent = 0;
+  end
+
+  always @(negedge core_clk) begin
+    if (hold_percent > 0) begin
+      if ($urandom_range(99) < hold_percent) begin
+        force dut.u_sequencer.gap_ready = 1'b0;
+      end else begin
+        release dut.u_sequencer.gap_ready;
+      end
+    end
+  end
+
+  // Count the distances between consecutive pass commits
+  int     pass_distance[int];
+  longint last_commit = -1;
+
+  always @(posedge core_clk) begin
+    if (dut.u_sequencer.strip_start) begin
+      last_commit = -1;
+    end else if (dut.u_sequencer.commit) begin
+      if (last_commit >= 0) pass_distance[int'(cycle - last_commit)]++;
+      last_commit = cycle;
+    end
+  end
+
+  function automatic void report_distances();
+    string line;
+    line = "";
+    foreach (pass_distance[distance]) line = {line, $sformatf(" %0d:%0d", distance, pass_distance[distance])};
+    $display("tb_core_smoke: pass distances (cycles:count)%s", line);
+  endfunction
+
   function automatic void report_latency();
     $display("tb_core_smoke: FIGURE lanes %0d", LANES);
     $display("tb_core_smoke: FIGURE old_to_write_max %0d", old_interval_max);
@@ -630,7 +663,7 @@ module tb_core_smoke #(
     $display("tb_core_smoke: latency intervals measured on %0d and %0d writes, %0d writes without their read",
              old_intervals, warp_intervals, unpaired_writes);
     if (late_old_max >= 0) begin
-      $display("tb_core_smoke: largest intervals of the word 7 writes in the next pass: %0d and %0d", late_old_max,
+      $display("tb_core_smoke: largest intervals of the word 7 writes: %0d and %0d", late_old_max,
                late_warp_max);
     end
     if (unpaired_writes != 0 || old_intervals == 0 || warp_intervals == 0) errors++;
