@@ -98,12 +98,14 @@ fourstate: eco
 scan-shift: eco
 	tools/scan_shift.sh --netlist $(BUILD)/final.v netlist swapped
 
-# Both latency intervals, measured in the core bench at both lane counts
+# Both latency intervals, measured in the core bench at both lane counts and at the REACH values
+# where the two-lane pass length changes
+LATENCY_CASES = small small:40 workload small@0 small@2 small@7 small@8 small@9 small@12 small@13 small@14 \
+	small@15
 latency:
-	BUILD=build/latency/core4 LANES=4 JOBS=$(THREADS) tests/unit/core/run_core.sh small workload
-	BUILD=build/latency/core2 LANES=2 JOBS=$(THREADS) tests/unit/core/run_core.sh small workload
-	python3 tests/unit/core/check_latency.py build/latency/core4/small-0.log build/latency/core4/workload-0.log \
-		build/latency/core2/small-0.log build/latency/core2/workload-0.log
+	BUILD=build/latency/core4 LANES=4 JOBS=$(THREADS) tests/unit/core/run_core.sh $(LATENCY_CASES)
+	BUILD=build/latency/core2 LANES=2 JOBS=$(THREADS) tests/unit/core/run_core.sh $(LATENCY_CASES)
+	python3 tests/unit/core/check_latency.py $(foreach lanes,4 2,$(foreach case,$(LATENCY_CASES),build/latency/core$(lanes)/$(if $(findstring :,$(case)),$(subst :,-,$(case)),$(case)-0).log))
 
 check: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \
