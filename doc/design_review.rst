@@ -189,3 +189,62 @@ Review of the specification
 The reach register is limited to 14: a pixel needs ``2r + 2`` columns at once, and a column read one
 cycle after it is written leaves no room for ``r = 15`` in a 32-column file. The lanes take 66 slots
 a pass (64 pixels and two columns of update drain), so a pass takes at least 66 cycles at ``r = 0``.
+
+Review of the two-lane drain change
+-----------------------------------
+
+With two lanes the specification's 22-cycle limit was missed from ``REACH`` 8 on, because the last
+flow word of a pass was written in the next pass. The change gives every pass four drain slots and
+forbids some pass distances. Its plan was read against the specification and the RTL by a reviewer
+with no part in it before the change was taken into the design. Every case below was then run in the
+core bench (``tests/unit/core``) with two lanes, and the four-lane build was run on the same list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The slot counter and its compares stay 7 bits wide, so slot 131 reads as 3 and every pass ends after four slots.
+     - high
+     - The counter and every compare against the last slot and the mini pass are 8 bits wide.
+     - ``small`` and ``small@8``, every value checked
+   * - 2
+     - A pass that follows at 129 to 131 cycles cuts the drain slots short. At 130 to 134 and at 147 or 148 the last flow writes of the pass before take slots that the first reads of the new pass need.
+     - high
+     - The sequencer's gap check forbids those distances, and an RTL assertion checks every commit. With the check removed from a copy of the RTL, ``small+60`` stops on that assertion at 131 cycles, and with the assertion removed as well on ``flow: warp read missed``.
+     - ``small+60``, ``small+90``, ``small@8+90`` and ``small@12+80:20``, which hold the gap check low at random and print every distance seen (128, 135 to 146 and 149 to 984)
+   * - 3
+     - The top-level bench's pass limit allows 133 cycles at ``REACH`` 8 and 148 at 12, so the reach run fails on the new lengths.
+     - medium
+     - The limit follows the specification's ``P`` (135 and 149).
+     - ``test=reach``
+   * - 4
+     - The word-7 write of the next pass's first slots stays beside the pass's own write, so word 7 is written twice.
+     - high
+     - The write in the next pass is removed, and rows are counted from the pass's own last write.
+     - The flow scheduler's assertion that no two writes meet on a macro, in every run
+   * - 5
+     - The lane's flag for a pass that ran its own drain slots starts unknown after reset.
+     - medium
+     - The flag is reset and cleared at each pass start.
+     - Four-state simulation of the RTL
+   * - 6
+     - The new assertion on pass distances fires with four lanes, where stalls make any distance legal.
+     - medium
+     - The assertion holds only in the two-lane build.
+     - ``small:50`` and ``workload:30`` with four lanes
+   * - 7
+     - Commits that readiness held onto a forbidden distance now wait up to six cycles more, which could lengthen strips at ``REACH`` 2.
+     - low
+     - None needed. Without stalls at ``REACH`` 2 every pass follows at 128 cycles, and ``strip_cycles`` of ``workload`` stays 2,315.
+     - ``workload`` and ``small`` (``REACH`` 2), with the distance histogram
+   * - 8
+     - ``make latency`` skips ``REACH`` 12 and 13, where the two-lane pass takes 149 and 152 cycles.
+     - low
+     - Both are in its list.
+     - ``make latency``
