@@ -116,6 +116,8 @@ picture: eco
 	DEF=$(OFE_BUILD)/final.def PICTURE=$(OFE_BUILD)/reports/final.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	@echo "picture: $(BUILD)/reports/final.png"
+	python3 scripts/unit_picture.py --def $(BUILD)/final.def --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+		--out $(BUILD)/reports/units.png
 
 # Equivalence of the final netlist to the RTL, with scan held off
 equivalence: eco
