@@ -50,7 +50,7 @@ synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH),$(BUILD)/synth.v)
 
 floorplan: synth
-	$(call stage,floorplan,$(FLOORPLAN_INPUTS),NETLIST=$(OFE_BUILD)/synth.v $(PNR) flow/floorplan.tcl,$(BUILD)/floorplan.odb)
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),NETLIST=$(BUILD)/synth.v $(PNR) flow/floorplan.tcl,$(BUILD)/floorplan.odb)
 
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(PNR) flow/place.tcl,$(BUILD)/place.odb)
