@@ -41,7 +41,14 @@ set sdc_out [open $model_sdc w]
 puts $sdc_out [regsub -all -line {^set_driving_cell .*$} $sdc_text ""]
 close $sdc_out
 read_sdc $model_sdc
-puts "views: $mode at $corner, setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+puts "views: $mode at $corner without driving cells, setup [format %.1f [worst_slack -max]] ps,\
+    hold [format %.1f [worst_slack -min]] ps"
+
+# Report the worst hold path of each clock, because an ideal input transition shortens the hold
+# margin at the ports.
+set hold_report $build_dir/reports/views_${mode}_${corner}_hold.txt
+report_checks -path_delay min -digits 1 > $hold_report
+puts "views: hold paths in $hold_report"
 
 # write the timing model of this corner
 set model_name ofe_${mode}_[string tolower $tag]
