@@ -70,7 +70,8 @@ gds: eco
 # GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the scan chains, checked against each other
 views: gds
 	$(call stage,views,$(VIEWS_INPUTS),PNR="$(PNR)" scripts/make_views.sh,$(BUILD)/views/ofe.v)
-	python3 scripts/check_views.py --views $(BUILD)/views --die $(DIE)
+	python3 scripts/check_views.py --views $(BUILD)/views --die $(DIE) --def $(BUILD)/final.def \
+		--pin-order doc/pin_order.rst
 
 # Router DRC, unrouted nets and slack of the final layout, against the pending list
 route-check: eco
