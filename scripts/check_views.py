@@ -48,17 +48,20 @@ def netlist_masters(text):
 
 
 def lef_macro(text, die):
-    """Signal and supply pins of the abstract, with their shapes, and its obstructions."""
+    """Signal and supply pins of the abstract, with their shapes and directions, and its obstructions."""
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
     if not re.search(r"^MACRO ofe\s*$", text, re.M) or not size:
         fail("the LEF has no MACRO ofe with a SIZE")
     if (float(size.group(1)), float(size.group(2))) != die:
         fail(f"the LEF's size {size.group(1)} x {size.group(2)} is not the die's {die[0]} x {die[1]}")
     pins = {}
+    directions = {}
     for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
         pins[name] = shapes(body)
+        direction = re.search(r"^\s*DIRECTION\s+(\w+)\s*;", body, re.M)
+        directions[name] = direction.group(1) if direction else "none"
     obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.S | re.M)
-    return pins, shapes(obstruction.group(1)) if obstruction else []
+    return pins, directions, shapes(obstruction.group(1)) if obstruction else []
 
 
 def shapes(body):
@@ -301,7 +304,7 @@ def main():
 
     # compare the LEF pins with the DEF pins, shape by shape
     lef_text = read_text(views / "ofe.lef")
-    lef_pins, obstructions = lef_macro(lef_text, die)
+    lef_pins, lef_directions, obstructions = lef_macro(lef_text, die)
     for supply in ("VDD", "VSS"):
         layers = {shape[0] for shape in lef_pins.get(supply, [])}
         if layers != {"M9"}:
@@ -316,6 +319,8 @@ def main():
                 first[0] != second[0] or any(abs(a - b) > 0.0005 for a, b in zip(first[1:], second[1:]))
                 for first, second in zip(sorted(lef_shapes), sorted(def_shapes))):
             fail(f"pin {name}: LEF {lef_shapes} against DEF {def_shapes}")
+        if lef_directions[name] != def_signals[name].direction:
+            fail(f"pin {name} is {lef_directions[name]} in the LEF and {def_signals[name].direction} in the DEF")
         edge = side(lef_shapes[0], die)
         if SIDE_LAYERS.get(edge) != lef_shapes[0][0]:
             fail(f"pin {name} is on the {edge} side on {lef_shapes[0][0]}")
