@@ -1,19 +1,52 @@
 Integration notes
 =================
 
-Bagamoyo-OFE is delivered as one hardened block, ``ofe``, for the ISP of the phone's application
-processor, which has one instance. This page says what you need to place it, connect it, clock it and
-program it. The ports, streams and registers are in the interface page, the pin order in the Pin order
-document, and the outline, macros and power grid in Floorplan and clocking.
+Bagamoyo-OFE is delivered as one hardened ASAP7 block, ``ofe``, of 362.88 x 181.44 um with sixteen
+SRAM macros inside. It meets the ISP stream switch on its south edge and the register ring, scan,
+clocks and resets on its west edge. The ports, streams and registers are described in the interface
+document, and the outline, macros and power grid are derived in Floorplan and clocking. The figures
+on this page come from run 010 (commit 92104ec) unless another source is named, and will be updated
+from the final run.
 
 Placement in the ISP
 --------------------
 
-Put the block with its south edge against the ISP stream switch: the four wide streams leave and enter
-there, with 270 ps of input and output budget on each side, which leaves no room for a channel or
-repeaters between the two. The register ring, the scan ports, the clocks and the resets are on the
-west edge; the ring's 4.5 ns budgets allow it to pass other blocks on the way. The block's supply
-pins are its M9 straps; M8 and M9 over the block carry only its supply.
+Place the block with its south edge against the stream switch. The four wide streams leave and enter
+there with 270 ps of input and output budget on each side, which leaves no room for a channel or
+repeaters between the two. The ring, scan, clock and reset pins are on the west edge, and the ring's
+4.5 ns budgets allow its wires to pass other blocks on the way.
+
+=====================  ===================================================================
+Item                   Value
+=====================  ===================================================================
+Outline                362.88 x 181.44 um, origin at the south-west corner
+Core (rows)            358.56 x 177.12 um, 2.16 um inside the outline on every side
+Signal routing         M2 to M7
+Supply                 M8 and M9 straps, supply pins on M9
+South pins             328 on M5, x 4.848 to 357.984 um, about 1.08 um apart
+West pins              55 on M4, y 127.344 down to 5.424 um, about 2.26 um apart
+Pin shape              0.024 x 0.24 um, touching the outline
+=====================  ===================================================================
+
+The pin order, bit by bit, is given in the Pin order document, and ``make views`` checks that every
+signal pin of the final layout stands in that order with the direction that the document gives.
+The abstract obstructs M1 to M9 over the whole outline, so you must not route over the block on any
+layer. Reach each signal pin from outside the outline on its own layer, and connect the supply by
+laying your M9 straps onto the block's pin straps.
+
+The SRAM macros are placed as the table below shows (orientations and channels are derived in
+Floorplan and clocking). Each macro has a 2 um halo that is kept free of rows and cells, and that
+halo is also the placement keep-out. Nothing of the parent may be placed inside the outline.
+
+===========  ================  =====  =================================================
+Memory       Master            Count  Place
+===========  ================  =====  =================================================
+tensor       fakeram7_64x256   4      north edge, the two western pairs
+template     fakeram7_64x256   2      north edge, the third pair
+flow         fakeram7_64x256   2      north-east corner, stacked 4 um apart
+band         fakeram7_256x32   8      four pairs in the south centre, 18.9 um above the
+                                      core edge
+===========  ================  =====  =================================================
 
 Clocks
 ------
@@ -27,66 +60,228 @@ Clock          Period                      Source
 =============  ==========================  ======================================================
 
 The block builds its own clock trees from the two pins. It has no generated clocks and no clock
-outputs. The crossings between the two clocks are inside the ring node, through two-stage
-synchronizers with the data held stable by a four-phase handshake, so you need no timing between the
-clocks outside the block.
+outputs. The registers cross between the clocks by a request and acknowledge handshake through
+two-stage synchronizers, with the data held stable, so you need no timing between the two clocks
+outside the block. In functional mode every path between them is bounded to one ``core_clk`` cycle
+inside the block, and in shift mode both clocks come from the tester in phase at 5 ns.
+
+The clock trees insert about 330 to 430 ps between the ``core_clk`` pin and its registers at SS, and
+about 180 to 200 ps on ``ring_clk``. The models carry these latencies as clock tree paths. Balance
+the tree that clocks the stream switch's port registers to the same latency, because the port
+budgets count from the mean arrival of each clock at the block's registers.
 
 Resets
 ------
 
-Both resets are active low and asynchronous at the pin, and each is synchronized inside its own
-domain. Hold each one low for at least 40 ns. The stream switch's channels to the block must be reset
-together with ``core_rst_n``: a core reset abandons the frame in flight, and the block then expects
-every stream to start a new frame from its first beat. Write ``START`` at least 8 ``ring_clk`` cycles
-after the core reset ends.
+Both resets are active low. Each is asserted asynchronously at the pin and released through a
+two-stage synchronizer in its own domain. Every control and valid flip-flop resets synchronously from
+the third edge of its clock after the pin falls, and data registers keep their contents. Hold each
+reset low for at least 40 ns, alone or together, which covers four ``ring_clk`` cycles and the
+handshakes between the domains.
+
+=========================  =========================================================================
+Reset                      Effect at the ports
+=========================  =========================================================================
+``core_rst_n`` alone       From the third ``core_clk`` edge after the pin falls until the first edge
+                           after the synchronized reset ends, every ready and ``flow_out_valid`` are
+                           low. The frame in progress is abandoned and a pending start is
+                           cancelled. The ring keeps working, and its reads return the values
+                           written before the reset.
+``ring_rst_n`` alone       From the third ``ring_clk`` edge after the pin falls until two
+                           ``ring_clk`` edges after the synchronized reset ends, ``ring_out_valid``
+                           is low and nothing on the ring input is taken. Every register returns to
+                           its reset value. A frame in progress runs to its end on the streams.
+both                       Both of the above. The block is idle with every register at its reset
+                           value.
+=========================  =========================================================================
+
+Reset the stream switch's channels to the block together with ``core_rst_n``, because the block
+expects every stream to start a new frame from its first beat after a core reset. Write ``START``
+at least 8 ``ring_clk`` cycles after the core reset ends, or the cancel that the core reset sends to
+the ring node can still remove it.
 
 Programming a frame
 -------------------
 
 #. Write ``FRAME_WIDTH``, ``FRAME_HEIGHT``, ``LAMBDA``, ``REACH`` and the four band origins.
-#. Write ``START``. The block copies the registers on that ring edge; later writes apply to the next
-   frame.
-#. Feed the four input streams in the orders of the interface page: the DMA sends the pyramid levels
-   coarsest first, the homography rows once per level-3 strip, and the coarser level's final flow back
-   on coarser-flow-in from the block's own flow-out.
-#. Poll ``STATUS`` until busy and start pending both read 0, then read the three event counters of the
-   frame.
+#. Write ``START``. The block copies the registers on that ring edge, and later writes apply to the
+   next frame.
+#. Feed the four input streams in the orders that the interface document gives.
+#. Poll ``STATUS`` until busy and start pending both read 0, then read the three event counters of
+   the frame.
 
-For 4K at 120 frames a second, keep ``REACH`` at 2 or below. ``LAMBDA`` below 26 can leave pixels
-with a zero inverse tensor; such pixels keep their flow.
+The delivered block has two solver lanes and sustains 4K at 60 frames a second with ``REACH`` at
+2 or below.
 
-Scan
-----
+Port budgets
+------------
 
-The block has 16 scan chains (``scan_in[15:0]`` to ``scan_out[15:0]``) stitched by placement and
-balanced in length. ``scan_en`` must be 0 in functional mode. The ``ring_clk`` flip-flops lead one
-chain, followed by a lockup latch. Shift at 200 MHz on both clocks. The chain description is written
-with the other hand-off views.
+The budgets below are the external delays of the constraints, counted from the mean arrival of the
+port's clock at the block's registers. Both modes assume a ``BUFx2_ASAP7_75t_L`` driving every input,
+a load of 4 fF on every port, and 10 fF on the ring ports.
+
+==========================================  =========  ==================  ==================
+Ports                                       Clock      func, max / min     shift, max / min
+==========================================  =========  ==================  ==================
+stream data and valid, ``flow_out_ready``   core_clk   270 / 0 ps          1,000 / 0 ps
+stream readies, ``flow_out_data``,          core_clk   270 / 0 ps          1,000 / 0 ps
+``flow_out_valid``
+``ring_in_*``, ``ring_out_*``               ring_clk   4,500 / 0 ps        1,000 / 0 ps
+``scan_in[0]``                              ring_clk   4,500 / 0 ps        1,000 / 0 ps
+``scan_in[15:1]``, ``scan_out[15:0]``       core_clk   270 / 0 ps          1,000 / 0 ps
+``core_rst_n``, ``ring_rst_n``              own clock  one cycle, no hold  one cycle, no hold
+``scan_en``                                 none       held at 0           held at 1
+==========================================  =========  ==================  ==================
+
+Chain 0 begins with the ``ring_clk`` flip-flops, so ``scan_in[0]`` is timed to ``ring_clk`` and
+every other scan input to ``core_clk``. Every chain ends on a ``core_clk`` flip-flop. Each reset is
+bounded to one cycle of ``core_clk`` (673.4 ps in func, 5 ns in shift) and has no hold check,
+because it only reaches the first stage of its synchronizer.
+
+The constraints hold ``scan_en`` constant in each mode, so no path from it is timed and the models
+carry no arc on it. Change ``scan_en`` only while both clocks are stopped, because its buffer tree
+(up to 51 buffers deep) reaches every scan flip-flop and clock gate without a timing check.
+
+Read without the driving cell, as the models are written, the worst stream input misses hold by
+12.1 ps at SS and 5.2 ps at FF against the 0 ps minimum budget (``cflow_in_data[12]``, in the
+views built at commit 9be981a). In the
+block's own timing the assumed driver covers this. Time the stream inputs at the top with the models'
+hold checks and your real driver, not with the budget alone.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views of the final layout in ``build/ofe/views/`` and checks
-them against each other. The timing models are written one mode and corner per session, from an SDC
-without driving cells, so that the fast view keeps the fast corner's clock-to-output delays and the
-driver of the top is not counted twice.
+``make views`` writes the views of the final layout in ``build/ofe/views/`` and then checks them
+against each other, against the final DEF and against the Pin order document. Pass ``THREADS`` to
+set the cores it uses. The released views come from the run that the README names, and none of them
+is kept in the repository.
 
 ============================  ==============================================================
 File                          Contents
 ============================  ==============================================================
-``ofe.gds``                   layout, with the SRAM macros as empty cells
+``ofe.gds``                   layout with fill, the SRAM macros as empty cells
 ``ofe.lef``                   abstract, 362.88 x 181.44 um, supply pins on M9
 ``ofe_func_ss.lib``           functional timing model at SS (0.63 V, 100 C)
 ``ofe_func_ff.lib``           functional timing model at FF (0.77 V, 0 C)
 ``ofe_shift_ss.lib``          scan shift timing model at SS
 ``ofe_shift_ff.lib``          scan shift timing model at FF
 ``ofe.v``                     netlist without taps and fill
-``ofe.spef``                  extracted parasitics
+``ofe_ss.spef``               extracted parasitics for the SS models
+``ofe_ff.spef``               extracted parasitics for the FF models
 ``func.sdc``, ``shift.sdc``   constraints of each mode, port budgets resolved to a register clock pin
-``ofe_scan_chains.txt``       every chain's flip-flops in shift order, with clock and polarity
+``ofe_scan_chains.txt``       every chain's flip-flops in shift order, with segments and lockup latch
 ============================  ==============================================================
 
-The models carry hold constraints of about 280 ps at the stream inputs at SS, because the clock
-tree inserts about 380 ps between ``core_clk`` and the registers. The top must balance its own tree
-to that latency. The scan flip-flops have an inverting output only, so the bit held at each position
-is the shifted bit or its inverse, as the chain description gives.
+The check fails on a missing or empty view, a netlist that still holds fill or differs from the DEF
+in its instances, a LEF pin whose shape, layer, side or direction differs from the DEF, a model whose
+corner, pins or arcs are wrong or whose FF output is not faster than its SS one, a constraint file
+without its clocks, a scan chain that differs from the DEF or the models, and a GDS whose top cell or
+fill differs from the DEF.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that loads only its own corner, because with both corners loaded
+the fast model takes the slow corner's clock-to-output delays. The driving cells are dropped from the
+constraints of that session, so that the driver at the top is not counted twice.
+
+================================  ===================================================================
+Pin                               Arcs and checks
+================================  ===================================================================
+``core_clk``, ``ring_clk``        clock pins with minimum pulse width, minimum period and the minimum
+                                  and maximum clock tree path
+data inputs                       setup and hold checks against the rising edge of the port's clock
+``core_rst_n``, ``ring_rst_n``    setup check against the own clock, no hold check
+outputs                           clock-to-output arcs from the rising edge, the late delays in one
+                                  group and the early ones in a group with an ``sdf_cond``
+``scan_en``,                      no arc
+``pix_in_data[127:120]``
+================================  ===================================================================
+
+The stream ports, ``flow_out_*``, ``scan_in[15:1]`` and ``scan_out`` are timed to ``core_clk``, and
+the ring ports and ``scan_in[0]`` to ``ring_clk``. Pixel-in bits 127:120 are unused, so nothing
+inside the block loads them. The models contain no power or leakage data.
+
+============================================  ==================  ==================
+Figure (smallest slew and load)               SS                  FF
+============================================  ==================  ==================
+clock to stream output                        454 to 607 ps       273 to 362 ps
+hold at the stream inputs                     203 to 324 ps       139 to 200 ps
+setup at the stream inputs                    -238 to -84 ps      -149 to -62 ps
+minimum period of ``core_clk``                667.6 ps            436.2 ps
+minimum period of ``ring_clk``                1,093 ps            732 ps
+============================================  ==================  ==================
+
+These figures were read from the models that ``make views`` wrote for the layout of commit
+9be981a, which was built from the same RTL and flow as run 010. Hold checks of about 200 to 320 ps at SS are normal here, because the data must stay
+until the block's own tree has delivered the edge to the capturing register.
+
+The shift models carry the same arcs and checks as the functional ones. The scan flip-flops' checks
+in the cell library do not depend on ``scan_en``, so holding ``scan_en`` in a mode removes no check.
+The modes differ in the constraints, which give the clock periods and the exceptions.
+
+The kit's extraction rules hold one RC corner, so both SPEF files are the same extraction, and the SS
+and FF models differ only in their cell libraries. The SRAM macros have a typical Liberty view only,
+which the constraints derate by 10 % at both corners. Every figure that rests on the macros is
+therefore an estimate, including the internal setup and hold slack at the SRAM pins and the power and
+IR drop below.
+
+Scan
+----
+
+The block has 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) of 3,412 or 3,413 flip-flops
+each, 54,597 in all. Shift at 200 MHz on both clocks with ``scan_en`` at 1. Chain 0 begins with the
+490 ``ring_clk`` flip-flops, followed by the lockup latch ``scan_lockup_latch`` (clocked by
+``ring_clk``) and 2,922 ``core_clk`` flip-flops. The other chains are clocked by ``core_clk`` alone.
+The scan flip-flops have an inverting output only, so the bit held at each position is the shifted
+bit or its inverse, and the chain description gives which for every position and for ``scan_out``.
+
+Power
+-----
+
+The grid is derived in Floorplan and clocking. Its two top layers carry the supply over the whole
+core, and the M9 straps are the block's supply pins.
+
+=====  ==========  ==========  ========  ===================================================
+Layer  Direction   Width (um)  Pitch     Pins
+=====  ==========  ==========  ========  ===================================================
+M8     horizontal  1.6         21.6 um   none
+M9     vertical    1.6         21.6 um   17 VDD straps (x 6.56 to 352.16 um) and 17 VSS
+                                         straps (x 3.36 to 348.96 um), each from y 2.151 to
+                                         179.289 um
+=====  ==========  ==========  ========  ===================================================
+
+=======================================  ======================  ===========================
+Figure (run 010)                         Value                   Limit
+=======================================  ======================  ===========================
+static IR drop, VDD                      1.69 %                  3 % per rail
+static IR drop, VSS                      1.45 %                  3 % per rail
+power on the workload, TT                180.2 mW
+SLVT share of the routed cells           20.3 %                  28 %
+=======================================  ======================  ===========================
+
+The IR drop is measured inside the block from its M9 pins, so the parent's own drop to those pins
+comes on top of it. Keep the sum within your budget for the supply at the block. The sign-off takes
+the SRAMs' power from the specification's figures (1.6 mW for each ``fakeram7_64x256`` and 1.1 mW
+for each ``fakeram7_256x32``) rather than from a model, so the power and the IR drop are estimates.
+
+Open items and known weaknesses
+-------------------------------
+
+- The block is not signed off at this commit. Run 010 failed only on the mutants, and a whole
+  sign-off run at the final commit is still to be made. The figures on this page will be taken from
+  that run.
+- The views are not kept in the repository, so the sign-off's comparison of committed and rebuilt
+  views does not apply.
+- Both SPEF files come from one RC corner, so wire delays do not change between the SS and FF
+  models.
+- Every figure that rests on the SRAM macros is an estimate, because their Liberty is typical only.
+- ``scan_en`` is not timed in either mode.
+- The GDS holds the SRAM macros as empty cells, so the merge at the top must supply their layout.
+- Against the 0 ps minimum budget, the stream inputs hold only with the assumed driver.
+- The abstract obstructs every layer over the whole outline, including the areas over its pins.
+- In the final netlist three stream outputs (``pix_in_ready``, ``cflow_in_ready``,
+  ``flow_out_valid``) are known one edge later than in the RTL after reset from an unknown state,
+  because the enable flip-flops of their clock gates are themselves unknown until the third edge.
+- The floorplan stage takes the whole Pin order document as an input, so an edit anywhere in it
+  reruns the floorplan and every stage after it.
