@@ -50,7 +50,7 @@ synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH),$(BUILD)/synth.v)
 
 floorplan: synth
-	$(call stage,floorplan,$(FLOORPLAN_INPUTS),NETLIST=$(OFE_BUILD)/synth.v $(PNR) flow/floorplan.tcl,$(BUILD)/floorplan.odb)
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),NETLIST=$(BUILD)/synth.v $(PNR) flow/floorplan.tcl,$(BUILD)/floorplan.odb)
 
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(PNR) flow/place.tcl,$(BUILD)/place.odb)
@@ -70,7 +70,8 @@ gds: eco
 # GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the scan chains, checked against each other
 views: gds
 	$(call stage,views,$(VIEWS_INPUTS),PNR="$(PNR)" scripts/make_views.sh,$(BUILD)/views/ofe.v)
-	python3 scripts/check_views.py --views $(BUILD)/views --die $(DIE)
+	python3 scripts/check_views.py --views $(BUILD)/views --die $(DIE) --def $(BUILD)/final.def \
+		--pin-order doc/pin_order.rst
 
 # Router DRC, unrouted nets and slack of the final layout, against the pending list
 route-check: eco
