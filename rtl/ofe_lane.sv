@@ -54,7 +54,7 @@ module ofe_lane #(
   logic  [6:0] column [1:14];
   logic  [8:3] product_ok;
   logic  [9:2] strip_column;
-  logic  [4:1] row_mask [2:9];
+  logic  [3:0] row_mask [2:9];  // bit n for window row n + 1
   logic [14:2] update_ok;
 
   always_ff @(posedge clk) begin
@@ -342,7 +342,7 @@ module ofe_lane #(
 
   always_comb begin
     for (int row = 1; row <= 4; row++) begin
-      if (row_mask[9][row]) begin
+      if (row_mask[9][row - 1]) begin
         row_product[row] = tap[SETS == 1 ? 0 : int'(iteration[9])][row];
       end else begin
         row_product[row] = '0;
@@ -615,10 +615,27 @@ module ofe_lane #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks start once the synchronized reset of their clock domain has been high and stay off
+  // while it is high or unknown, so an unknown or random start state gives no message before the
+  // reset synchronizer acts.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Slot order and pass parameters
-  assert property (@(posedge clk) disable iff (rst) !pixel_valid || pixel_x <= 7'd65);
-  assert property (@(posedge clk) disable iff (rst) !pass_load || pixel_x == 7'd0);
-  assert property (@(posedge clk) disable iff (rst) !pass_load || reach <= 4'd14);
-  assert property (@(posedge clk) disable iff (rst) !pixel_valid || SETS > 1 || !pixel_iteration);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !pixel_valid || pixel_x <= 7'd65);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !pass_load || pixel_x == 7'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !pass_load || reach <= 4'd14);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !pixel_valid || SETS > 1 || !pixel_iteration);
+`endif
 
 endmodule

@@ -52,8 +52,29 @@ module ofe_loader_band #(
   logic accept;
   logic release_beat;
 
+  // The receiving and the retiring cursor count 0 to 2. Their reads are spelled out for those three,
+  // with 0 for the value 3, which neither takes, so no read passes the end of the cursor arrays.
+  logic       receive_busy;
+  logic       done_busy;
+  logic [5:0] done_word;
+
+  always_comb begin
+    case (receive_cursor)
+      2'd0: receive_busy = cursor_busy[0];
+      2'd1: receive_busy = cursor_busy[1];
+      2'd2: receive_busy = cursor_busy[2];
+      default: receive_busy = 1'b0;
+    endcase
+    case (done_cursor)
+      2'd0: begin done_busy = cursor_busy[0]; done_word = cursor_word[0]; end
+      2'd1: begin done_busy = cursor_busy[1]; done_word = cursor_word[1]; end
+      2'd2: begin done_busy = cursor_busy[2]; done_word = cursor_word[2]; end
+      default: begin done_busy = 1'b0; done_word = '0; end
+    endcase
+  end
+
   assign beat_ready = held < (SLOT_BITS + 1)'(HELD_BEATS)
-                      && (!beat_first || !cursor_busy[receive_cursor]);
+                      && (!beat_first || !receive_busy);
   assign accept = beat_valid && beat_ready;
   assign release_beat = held != '0 && beat_written[head];
 
@@ -178,8 +199,12 @@ module ofe_loader_band #(
       end
 
       // Retire pairs in order
-      if (cursor_busy[done_cursor] && cursor_word[done_cursor] == 6'(WORDS)) begin
-        cursor_busy[done_cursor] <= 1'b0;
+      if (done_busy && done_word == 6'(WORDS)) begin
+        for (int cursor = 0; cursor < 3; cursor++) begin
+          if (done_cursor == 2'(cursor)) begin
+            cursor_busy[cursor] <= 1'b0;
+          end
+        end
         pairs_done <= pairs_done + 13'd1;
         done_cursor <= (done_cursor == 2'd2) ? 2'd0 : done_cursor + 2'd1;
       end

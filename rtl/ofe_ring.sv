@@ -386,6 +386,24 @@ module ofe_ring (
     end
   end
 
-  start_when_idle: assert property (@(posedge core_clk) disable iff (core_rst) !cfg_start || core_idle);
+`ifndef SYNTHESIS
+  // The checks start once the synchronized reset of their clock domain has been high and stay off
+  // while it is high or unknown, so an unknown or random start state gives no message before the
+  // reset synchronizer acts.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  start_when_idle: assert property (@(posedge core_clk) disable iff (core_rst !== 1'b0 || !reset_seen)
+    !cfg_start || core_idle);
+`endif
 
 endmodule

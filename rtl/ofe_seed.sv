@@ -23,9 +23,26 @@ module ofe_seed (
   // Rows are computed at the full strip width, so the width is only checked.
   logic active;
 
-  strip_aligned: assert property (@(posedge clk) disable iff (rst)
+`ifndef SYNTHESIS
+  // The checks start once the synchronized reset of their clock domain has been high and stay off
+  // while it is high or unknown, so an unknown or random start state gives no message before the
+  // reset synchronizer acts.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  strip_aligned: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !strip_start || (strip_x0[5:0] == 6'd0 && strip_width[0] == 1'b0 && strip_width <= 7'd64));
-  strip_idle: assert property (@(posedge clk) disable iff (rst) !strip_start || !active);
+  strip_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !strip_start || !active);
+`endif
 
   // Strip state
   logic [11:0] row_count;

@@ -205,7 +205,6 @@ module ofe_sequencer_fill #(
   logic             read_half;
   logic             read_bank;
   logic             read_now;
-  logic             read_late;
   logic             commit_seen;
   logic             commit_parity;
 
@@ -232,7 +231,6 @@ module ofe_sequencer_fill #(
   logic             next_half;
   logic             next_bank;
   logic             next_read;
-  logic             next_late;
   logic             next_open;
 
   logic read_last;
@@ -269,8 +267,6 @@ module ofe_sequencer_fill #(
       next_open = next_group == '0 && (!ahead_gap || last_group == record_last_group[gap_parity]);
     end
     next_read = next_pending[next_parity] && next_open;
-    next_late = look.on && (look.position == 2'd0 || look.index == 7'd0) && look.parity == next_parity
-                && look.group == next_group;
   end
 
   always_ff @(posedge clk) begin
@@ -289,7 +285,6 @@ module ofe_sequencer_fill #(
       read_bank <= next_bank;
       read_now <= next_read;
     end
-    read_late <= next_late;
     read_last <= next_group == record_last_group[next_parity];
   end
 
@@ -328,12 +323,10 @@ module ofe_sequencer_fill #(
     end
   end
 
-  // Returning words load the bank of their group; a late read gives the first column straight from the
-  // macro output
+  // Returning words load the bank of their group
   logic [1:0] return_valid;
   logic [1:0] return_half;
   logic [1:0] return_bank;
-  logic [1:0] return_late;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -346,7 +339,6 @@ module ofe_sequencer_fill #(
   always_ff @(posedge clk) begin
     return_half <= {return_half[0], read_half};
     return_bank <= {return_bank[0], read_bank};
-    return_late <= {return_late[0], read_late};
   end
 
   logic [1:0][1:0][7:0][29:0] bank_word;
@@ -391,16 +383,49 @@ module ofe_sequencer_fill #(
 
   assign column_rotate = record_rotate[next_column.parity];
 
+  // With four lanes a group's read can be late, in the cycle before its first column, which then takes
+  // the words straight from the macro output. Only the four-lane build has that bypass: with two lanes
+  // no read is late, and every column takes its words from a bank (the first assertion below checks it).
+  logic [1:0]            late_half;
+  logic [1:0][7:0][29:0] column_word;
+
+  if (LANES != 2) begin : late_read
+    logic       next_late;
+    logic       read_late;
+    logic [1:0] return_late;
+
+    assign next_late = look.on && (look.position == 2'd0 || look.index == 7'd0) && look.parity == next_parity
+                       && look.group == next_group;
+
+    always_ff @(posedge clk) begin
+      read_late <= next_late;
+      return_late <= {return_late[0], read_late};
+    end
+
+    always_comb begin
+      for (int half = 0; half < 2; half++) begin
+        late_half[half] = return_valid[1] && return_late[1] && return_half[1] == half[0];
+        for (int macro = 0; macro < 8; macro++) begin
+          column_word[half][macro] = late_half[half] ? band_sram_rdata[macro][29:0]
+                                                     : bank_word[column_bank][half][macro];
+        end
+      end
+    end
+  end else begin : bank_read
+    assign late_half = '0;
+    assign column_word = bank_word[column_bank];
+  end
+
+  // A column takes word position 0 to 2; position 3 never comes and reads the last position too, so
+  // that no read passes the end of the 30-bit word
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       for (int macro = 0; macro < 8; macro++) begin
-        logic [29:0] word;
-        if (return_valid[1] && return_late[1] && return_half[1] == half[0]) begin
-          word = band_sram_rdata[macro][29:0];
-        end else begin
-          word = bank_word[column_bank][half][macro];
-        end
-        column_value[half][macro] = word[10 * next_column.position +: 10];
+        case (next_column.position)
+          2'd0: column_value[half][macro] = column_word[half][macro][9:0];
+          2'd1: column_value[half][macro] = column_word[half][macro][19:10];
+          default: column_value[half][macro] = column_word[half][macro][29:20];
+        endcase
       end
     end
   end
@@ -435,6 +460,21 @@ module ofe_sequencer_fill #(
   end
 
 `ifndef SYNTHESIS
+  // The checks start once the synchronized reset of their clock domain has been high and stay off
+  // while it is high or unknown, so an unknown or random start state gives no message before the
+  // reset synchronizer acts.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that every column takes the words of its own group, from the bank or the macro output
   logic [1:0] read_tag_parity;
   logic [1:0] [4:0] read_tag_group;
@@ -455,9 +495,9 @@ module ofe_sequencer_fill #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst && next_column.on) begin
+    if (rst === 1'b0 && reset_seen && next_column.on) begin
       for (int half = 0; half < 2; half++) begin
-        if (!(return_valid[1] && return_late[1] && return_half[1] == half[0])) begin
+        if (!late_half[half]) begin
           assert (bank_tag_valid[column_bank][half] && bank_tag_parity[column_bank][half] == next_column.parity
                   && bank_tag_group[column_bank][half] == next_column.group)
             else $error("fill: column %0d of pass parity %0d takes half %0d of another group's words", next_column.index,
@@ -469,7 +509,7 @@ module ofe_sequencer_fill #(
 
   // Check that every group is read in time: two cycles before its first column it is read or reading
   always_ff @(posedge clk) begin
-    if (!rst && first_of_group) begin
+    if (rst === 1'b0 && reset_seen && first_of_group) begin
       assert ((read_parity != soon.parity && !read_pending[soon.parity])
               || (read_parity == soon.parity && (read_group > soon.group || (read_group == soon.group && read_half && read_now))))
         else $error("fill: band words of pass parity %0d group %0d late", soon.parity, soon.group);

@@ -408,9 +408,24 @@ module ofe_sequencer_table #(
   assign tens_row_limit = tens_passes_done + 13'd5;
 
 `ifndef SYNTHESIS
+  // The checks start once the synchronized reset of their clock domain has been high and stay off
+  // while it is high or unknown, so an unknown or random start state gives no message before the
+  // reset synchronizer acts.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that each macro serves one lane read at a time
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst === 1'b0 && reset_seen) begin
       for (int macro = 0; macro < 2; macro++) begin
         assert (tmpl_hits[macro] <= 2'd1) else $error("table: two template reads on macro %0d", macro);
       end

@@ -340,8 +340,25 @@ module ofe_tensor (
 
   assign busy = active;
 
-  strip_idle: assert property (@(posedge clk) disable iff (rst) !strip_start || !active);
-  rows_given: assert property (@(posedge clk) disable iff (rst)
+`ifndef SYNTHESIS
+  // The checks start once the synchronized reset of their clock domain has been high and stay off
+  // while it is high or unknown, so an unknown or random start state gives no message before the
+  // reset synchronizer acts.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  strip_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen) !strip_start || !active);
+  rows_given: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_seen)
     !strip_start || (level_rows != 12'd0 && strip_width != 7'd0 && strip_width <= 7'd64));
+`endif
 
 endmodule
