@@ -141,10 +141,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and stitched after placement, so the RTL's scan outputs are tied low and its scan inputs unread"
-
-# The lane's row mask is declared with the packed range [4:1]. The RTL reader names its bits from 0
-# and the synthesized netlist from 1, so matching by name pairs each bit with its neighbour. The own
-# equivalence proof of the final netlist to the RTL (make equivalence) covers them.
-[[retimed]]
-registers = ["lanes[*].u_lane.row_mask"]
-reason = "bits of the packed range [4:1] are named from 0 in the RTL reader and from 1 in the netlist"
