@@ -76,17 +76,19 @@ gatesyn ref --top ofe --threads "$threads" "${lib_args[@]}" --remove-port scan_o
     --findings "$work/inputs/findings.txt" -o "$work/inputs/ref.v" "${sources[@]}" > "$work/reference.log" 2>&1 \
     || { tail -20 "$work/reference.log"; fail "the reference could not be written"; }
 
-# Take an x of the RTL (a read past the end of an array) as a don't-care, because synthesis may
-# give it any value. Left free, it fails the first step of the hints and the search runs past any budget.
+# Refuse a read that can pass the end of an array, which simulation gives as x and synthesis as any
+# value. The other open values of the reference stay free, so the netlist must agree whatever they hold.
+past_end=$(grep -E "can pass the end" "$work/inputs/findings.txt" | sed "s|$repo/||; s/^warning //" || true)
+if [ -n "$past_end" ]; then
+    echo "$past_end" | sed 's/^/equivalence:   /'
+    fail "$(echo "$past_end" | wc -l) reads of the RTL can pass the end of an array"
+fi
 open_values=$(grep -cE '^(x|undriven|full_case|parallel_case) ' "$work/inputs/findings.txt" || true)
 if [ "$open_values" -gt 0 ]; then
-    golden_x=dont_care
-    echo "equivalence: the reference leaves $open_values values open, which the netlist may fill:"
+    echo "equivalence: the reference leaves $open_values values open, which the netlist must match whatever they hold:"
     grep -E '^(x|undriven|full_case|parallel_case) ' "$work/inputs/findings.txt" | sed 's/^/equivalence:   /'
-    grep -E "can pass the end" "$work/inputs/findings.txt" | sed "s|$repo/||; s/^warning /equivalence:   /" || true
-else
-    golden_x=free
 fi
+golden_x=free
 
 # take the scan outputs off the netlist too
 python3 "$repo/tools/equivalence_netlist.py" --top ofe --remove-port scan_out \

@@ -11,3 +11,6 @@ OPENROAD = openroad -exit
 
 # equivalence of the last layout netlist to the RTL
 EQUIVALENCE = tools/equivalence.sh
+
+# top-level bench in the simulator, from random start states
+BENCH_SIM = tools/bench_poppy.sh
