@@ -189,3 +189,38 @@ Review of the specification
 The reach register is limited to 14: a pixel needs ``2r + 2`` columns at once, and a column read one
 cycle after it is written leaves no room for ``r = 15`` in a 32-column file. The lanes take 66 slots
 a pass (64 pixels and two columns of update drain), so a pass takes at least 66 cycles at ``r = 0``.
+
+Findings in the RTL
+-------------------
+
+These cases were found in the RTL of the second freeze, after the layout had been built from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Three reads can pass the end of an array: ``cursor_busy`` and ``cursor_word`` in the band loader at cursor 3, and the 10-bit slice of the band word in the fill scheduler at position 3. Simulation gives x there and synthesis any value, so the equivalence proof had to take those values as don't-care.
+     - medium
+     - Each read is spelled out for the values that occur (cursors 0 to 2, positions 0 to 2), with 0 for cursor 3 and the last slice for position 3. Neither value is reachable after reset.
+     - The equivalence proof with every x of the reference free, which refuses a read that can pass the end
+   * - R2
+     - The lane's row mask is declared ``[4:1]``. The RTL reader names its bits from 0 and the netlist from 1, so sign-off's register matching pairs each bit with its neighbour and needed an exception.
+     - low
+     - The mask is declared ``[3:0]``, with bit ``n`` for window row ``n + 1``, and the exception is removed.
+     - Lane unit tests, core bench at both lane counts
+   * - R3
+     - The RTL assertions fire at the first edges from an unknown or random start state, before the reset synchronizer acts.
+     - low
+     - The checks of the ring, seed, tensor, lanes, fill scheduler and table start once the synchronized reset of their clock domain has been high, and are off while that reset is high or unknown. The flow scheduler's checks are not changed yet, so every random-start run of the bench still fails on them.
+     - Random-start runs of the top-level bench in the simulator, where only the flow scheduler's checks fire, unit benches from random starts, and a misaligned strip start that still fires the seed unit's check
+   * - R4
+     - The fill scheduler's late-read bypass, which feeds a column from the macro output, is built into the two-lane block although no read is late there.
+     - low
+     - The bypass is generated for four lanes only. With two lanes every column takes its words from a bank, which the assertion that each column takes its own group's words checks.
+     - Core bench with two lanes (``small@14``, ``reach14``), ``test=reach``
