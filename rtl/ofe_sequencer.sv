@@ -520,8 +520,13 @@ module ofe_sequencer #(
   end
 
 `ifndef SYNTHESIS
-  // The check starts once the synchronized reset has been high and stays off while it is high or unknown
-  bit reset_seen = 1'b0;
+  // The checks start once the synchronized reset has been high and stay off while it is high or
+  // unknown, so an unknown or random start state gives no message before the reset synchronizer acts.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
 
   always @(posedge clk) begin
     if (rst === 1'b1) begin

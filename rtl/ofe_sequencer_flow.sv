@@ -558,6 +558,20 @@ module ofe_sequencer_flow #(
   assign unused_rows = ^{load_row[12:4], drain_row[12:4]};
 
 `ifndef SYNTHESIS
+  // The checks start once the synchronized reset has been high and stay off while it is high or
+  // unknown, so an unknown or random start state gives no message before the reset synchronizer acts.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Stream, row and word of each lane write, for the benches
   logic [1:0]        [1:0] write_stream;
   logic signed [1:0][13:0] write_row;
@@ -606,7 +620,7 @@ module ofe_sequencer_flow #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst === 1'b0 && reset_seen) begin
       for (int parity = 0; parity < 2; parity++) begin
         for (int macro = 0; macro < 2; macro++) begin
           for (int role = 0; role < 2; role++) begin
