@@ -44,7 +44,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place cts route eco gds views check route-check layout-check clock-report fourstate scan-shift \
-	latency picture equivalence clean
+	scan-enable-report latency picture equivalence clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH),$(BUILD)/synth.v)
@@ -89,6 +89,14 @@ clock-report: eco
 	STAGE=final $(PNR) flow/clock_report.tcl > $(BUILD)/logs/clock_final.log 2>&1 || \
 		{ tail -8 $(BUILD)/logs/clock_final.log; exit 1; }
 	@sed -n '9,21p' $(BUILD)/reports/clock_final.txt
+
+# Depth, insertion delay and SE transition of the scan_en tree, and slack of the final layout in each mode
+scan-enable-report: eco
+	for mode in func shift; do \
+		STAGE=final MODE=$$mode $(PNR) flow/scan_enable_report.tcl > $(BUILD)/logs/scan_enable_$$mode.log 2>&1 || \
+			{ tail -8 $(BUILD)/logs/scan_enable_$$mode.log; exit 1; }; \
+		grep '^scan enable report' $(BUILD)/logs/scan_enable_$$mode.log; \
+	done
 
 # Reset of every control output from an unknown start, in the RTL and the final netlist
 fourstate: eco
