@@ -17,7 +17,8 @@ LAYOUT_COMMON = constraints/func.sdc flow/settings.tcl flow/load.tcl tools/tools
 SYNTH_INPUTS = rtl/files.f $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = $(BUILD)/synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/pins.tcl flow/scan_swap.tcl doc/pin_order.rst
-PLACE_INPUTS = $(BUILD)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_common.tcl
+PLACE_INPUTS = $(BUILD)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_common.tcl \
+	flow/scan_enable.tcl
 CTS_INPUTS = $(BUILD)/place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/scan_restitch.tcl flow/scan_common.tcl
 ROUTE_INPUTS = $(BUILD)/cts.odb $(LAYOUT_COMMON) flow/route.tcl
 ECO_INPUTS = $(BUILD)/route.odb $(LAYOUT_COMMON) flow/eco.tcl tools/routed_repair.tcl

@@ -19,11 +19,12 @@ buffer_ports
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
 
-# Buffer scan_en as well, although case analysis holds it in functional mode, so that it reaches
-# every scan flip-flop and clock gate within the shift cycle.
+# Build the scan_en tree ahead of repair, which would chain it. The tree is dont_touch from here on.
+puts "place: scan enable tree"
+source $repo_dir/flow/scan_enable.tcl
+
 puts "place: repair of slew, load and fanout"
 repair_design -case_ports
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port -net_name scan_en_tree
 detailed_placement
 
 # repair setup

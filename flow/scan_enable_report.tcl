@@ -20,6 +20,7 @@ if {$port eq "NULL"} { error "scan enable report: no port scan_en" }
 set port_net [$port getNet]
 set depths {}
 set buffers {}
+set tree_inputs {}
 foreach net [list $port_net] { set pending($net) 0 }
 set queue [list $port_net 0]
 while {[llength $queue] > 0} {
@@ -30,6 +31,7 @@ while {[llength $queue] > 0} {
         set master [[$inst getMaster] getName]
         if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             dict incr buffers $master
+            lappend tree_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend queue [$output getNet] [expr {$level + 1}]
@@ -77,6 +79,13 @@ foreach corner {slow fast} {
         $mode $corner [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
         [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
     puts "scan enable report: [lindex $lines end]"
+    foreach {check delay} {setup max hold min} {
+        set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+        lappend lines [format "%-6s %-5s worst_%s %8.1f from %s to %s" $mode $corner $check \
+            [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+        puts "scan enable report: [lindex $lines end]"
+    }
 }
 
 # Release scan_en from case analysis and launch it at the port with the clock
@@ -90,6 +99,13 @@ foreach pin [get_pins -hierarchical */SE] {
     set slew [get_property $pin slew_max]
     if {$arrival > $arrival_max} { set arrival_max $arrival; set latest $pin }
     if {$slew > $slew_max} { set slew_max $slew; set slowest $pin }
+}
+# Take the worst transition inside the tree as well, where the library's limit binds first.
+set tree_slew_max 0
+set tree_slowest ""
+foreach name $tree_inputs {
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew > $tree_slew_max} { set tree_slew_max $slew; set tree_slowest $name }
 }
 with_output_to_variable latest_text { report_arrival -scene slow -digits 1 $latest }
 with_output_to_variable slowest_text { report_checks -to $slowest -corner slow -fields {slew cap fanout} -digits 1 }
@@ -108,6 +124,7 @@ puts $out "depth_max          $depth_max"
 puts $out "depth_min          $depth_min"
 puts $out [format "insertion_max_ps   %.1f (%s)" $arrival_max [get_full_name $latest]]
 puts $out [format "transition_max_ps  %.1f (%s)" $slew_max [get_full_name $slowest]]
+puts $out [format "tree_transition_ps %.1f (%s)" $tree_slew_max $tree_slowest]
 puts $out "hold_buffers       $hold_buffers"
 puts $out ""
 foreach line $lines { puts $out $line }
@@ -118,4 +135,4 @@ puts $out "Path to the SE pin of the slowest transition"
 puts $out $slowest_text
 close $out
 puts "scan enable report: $loads SE pins, depth $depth_min to $depth_max, [format %.1f $arrival_max] ps,\
-    transition [format %.1f $slew_max] ps, written to $report"
+    transition [format %.1f $slew_max] ps, [format %.1f $tree_slew_max] ps inside the tree, written to $report"

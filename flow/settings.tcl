@@ -53,6 +53,10 @@ set scan_chains 16
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_master DLLx1_ASAP7_75t_L
 set sync_first_stage {\.stage(\[\d+\])?\$}
+# The scan enable tree is derived in the floorplan document. Its buffers are listed from the SE pins up.
+set scan_enable_fanout 16
+set scan_enable_reach 100
+set scan_enable_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # placement
 set place_density 0.70
