@@ -159,6 +159,50 @@ scan ports are. Each synchronizer's first stage is stitched directly ahead of it
 no chain ends on a first stage. Each ``scan_out`` is driven by a buffer behind the chain's last
 flip-flop.
 
+Scan enable
+-----------
+
+``scan_en`` enters on the west edge and reaches 54,748 SE pins, those of the 54,597 scan
+flip-flops (1.05 fF each at SS) and of the 151 clock gates (0.41 fF). The constraints hold it by
+case analysis in both modes, low in functional mode and high in shift mode, so no path through
+its tree is timed. In functional mode the tree only has to keep the SE pins low and take little
+area. The tester switches it between shift and capture at the 5 ns shift period, so it must
+settle at every SE pin within one shift cycle, and every pin of the tree must stay under the
+library's 320 ps transition limit in both modes.
+
+The placement stage builds the tree from the SE pins up before repair, and sets it dont_touch so
+that repair cannot rebuild it as a chain. The loads are split at the median of the wider side of
+their box until each group holds at most 16 pins and spans at most 100 um (half the perimeter of
+its box). Each group gets one buffer at its centroid, moved out of any macro halo, and the buffers
+are grouped the same way, level by level, until one is left. A trunk of repeaters at most 100 um
+apart joins that buffer to the pin.
+
+==============================  =====================================================
+Quantity                        Derivation
+==============================  =====================================================
+leaf fanout, 16                 A ``BUFx4`` at SS gives 17 ps plus 1.43 ps per fF of
+                                transition, so 16 SE pins (17 fF) and a few um of wire
+                                keep a compact leaf under 50 ps.
+levels for the load count, 4    The smallest d with 16^d of at least 54,748 (16^4 is
+                                65,536), with ``BUFx4``, ``BUFx8`` and ``BUFx12f`` from
+                                the SE pins up.
+reach per net, 100 um           Wires are resistive (20 to 46 ohm per um on M2 to M5). In
+                                run 012 a first tree whose top buffer beside the pin
+                                drove 16 buffers over the whole die had a 414 um net and
+                                1,182 ps of transition at its far end. 100 um is the
+                                repeater spacing of a ``BUFx12f`` in the reach section.
+levels for the die, 7           The reach adds five more levels of ``BUFx12f`` at
+                                the top of the tree, and the trunk from the pin two
+                                ``BUFx16f`` repeaters, so the tree is 11 deep.
+shift period, 5 ns              The tree's insertion delay (520 ps at SS) and worst
+                                transition (206 ps) take about a tenth of the shift
+                                cycle, so the period does not limit the depth.
+==============================  =====================================================
+
+``make scan-enable-report`` gives the depth, the latest arrival and the worst transition at the
+SE pins and inside the tree at SS in shift mode, the slack of each mode at both corners and the
+hold buffer count.
+
 Clocking
 --------
 
