@@ -17,7 +17,8 @@ LAYOUT_COMMON = constraints/func.sdc flow/settings.tcl flow/load.tcl tools/tools
 SYNTH_INPUTS = rtl/files.f $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 FLOORPLAN_INPUTS = $(BUILD)/synth.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl \
 	flow/pins.tcl flow/scan_swap.tcl doc/pin_order.rst
-PLACE_INPUTS = $(BUILD)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_common.tcl
+PLACE_INPUTS = $(BUILD)/floorplan.odb $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_common.tcl \
+	flow/scan_enable.tcl
 CTS_INPUTS = $(BUILD)/place.odb $(LAYOUT_COMMON) flow/cts.tcl flow/scan_restitch.tcl flow/scan_common.tcl
 ROUTE_INPUTS = $(BUILD)/cts.odb $(LAYOUT_COMMON) flow/route.tcl
 ECO_INPUTS = $(BUILD)/route.odb $(LAYOUT_COMMON) flow/eco.tcl tools/routed_repair.tcl
@@ -44,7 +45,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place cts route eco gds views check route-check layout-check clock-report fourstate scan-shift \
-	latency picture equivalence clean
+	scan-enable-report latency picture equivalence clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH),$(BUILD)/synth.v)
@@ -90,6 +91,14 @@ clock-report: eco
 	STAGE=final $(PNR) flow/clock_report.tcl > $(BUILD)/logs/clock_final.log 2>&1 || \
 		{ tail -8 $(BUILD)/logs/clock_final.log; exit 1; }
 	@sed -n '9,21p' $(BUILD)/reports/clock_final.txt
+
+# Depth, insertion delay and SE transition of the scan_en tree, and slack of the final layout in each mode
+scan-enable-report: eco
+	for mode in func shift; do \
+		STAGE=final MODE=$$mode $(PNR) flow/scan_enable_report.tcl > $(BUILD)/logs/scan_enable_$$mode.log 2>&1 || \
+			{ tail -8 $(BUILD)/logs/scan_enable_$$mode.log; exit 1; }; \
+		grep '^scan enable report' $(BUILD)/logs/scan_enable_$$mode.log; \
+	done
 
 # Reset of every control output from an unknown start, in the RTL and the final netlist
 fourstate: eco
