@@ -296,8 +296,15 @@ it). From the freeze on, coverage of the RTL by the bench runs in CI.
 After that freeze the two-lane core bench at ``REACH`` 14 showed register-file columns filled with
 band words of the next pass, and the fill scheduler was corrected. No view had been handed off from
 the first freeze, and the flow rebuilds the block from the RTL in about five minutes with the same
-outline, so the fix was taken into a full rebuild rather than an ECO. The RTL is frozen again at
-that fix. A later change to the RTL is made as an ECO on the routed database.
+outline, so the fix was taken into a full rebuild rather than an ECO.
+
+With two lanes the iteration latency then still missed the 22-cycle limit from ``REACH`` 8 on. The
+drain slots of the Throughput and latency section close it at every ``REACH``. They were taken into
+a full rebuild with the same outline, for the same reasons, together with four findings of an RTL
+review (defined reads at array ends, the lanes' row mask declared from bit 0, assertions held off
+until their reset has acted, and the fill scheduler's late-read bypass built for four lanes only) and
+the planned ``scan_en`` tree. The RTL is frozen again at that change. A later change to the RTL is
+made as an ECO on the routed database.
 
 The block is flat, so its timing needs no flat analysis across a hierarchy.
 
