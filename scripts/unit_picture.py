@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement picture of a DEF: macros filled, standard cells coloured by unit, pins marked."""
+"""Placement picture of a DEF: macros filled, standard cells coloured by unit, signal pins marked."""
 
 import argparse
 import glob
@@ -53,6 +53,7 @@ def read_def(path):
     die = None
     components = []
     pins = []
+    supplies = set()
     section = None
     pin = None
     with open(path) as def_file:
@@ -77,6 +78,8 @@ def read_def(path):
             elif section == "PINS":
                 if words[0] == "-":
                     pin = words[1]
+                if re.search(r"\+ USE (POWER|GROUND)", line):
+                    supplies.add(pin)
                 match = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
                 if match and pin:
                     pins.append((pin, int(match.group(2)), int(match.group(3))))
@@ -85,6 +88,7 @@ def read_def(path):
         raise ValueError(f"{path} has no UNITS or DIEAREA")
     if not components:
         raise ValueError(f"{path} has no placed components")
+    pins = [pin for pin in pins if pin[0] not in supplies]
     return units_per_um, die, components, pins
 
 
