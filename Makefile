@@ -6,7 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD := build/ofe
-THREADS := 6
+THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 export OFE_BUILD := $(abspath $(BUILD))
 export THREADS FLOW_HOME
