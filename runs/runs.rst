@@ -18,5 +18,6 @@ Run  Commit     Stage       WNS     TNS (ns)  Hold   Overflow  DRC    Cells     
 009  a2e5575    sign-off    +8.4    0         +1.6   0         0      140,634    whole run, SIGNOFF PASS
 010  92104ec    sign-off    +8.8    0         +3.6   0         0      144,712    fill fix, fails mutants
 011  062af5f    sign-off    -       -         -      -         -      -          reach14 case, 86.7 %
-012  9be981a    sign-off    -       -         -      -         -      -          survivors analysed, 86.7 %
+012  bc11248    ECO, GDS    +0.9    0         +6.8   0         0      -          planned scan_en tree
+013  9be981a    sign-off    -       -         -      -         -      -          survivors analysed, 86.7 %
 ===  =========  ==========  ======  ========  =====  ========  =====  =========  ===========================

@@ -1,4 +1,4 @@
-Run 012: the four surviving mutants
+Run 013: the four surviving mutants
 ===================================
 
 Runs 009 to 011 left the same four mutants alive. Each was applied to a scratch copy of the RTL
