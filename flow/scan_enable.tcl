@@ -95,11 +95,12 @@ proc clear_of_macros {x y keepouts} {
     list $x $y
 }
 
-# Create one tree buffer centred on a point, driving the given input pins.
+# Create one tree buffer centred on a point, driving the given input pins. The net it drives takes
+# another name, since a netlist reader refuses a cell and a wire of one name.
 proc add_tree_buffer {name master x y inputs} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
     [$inst findITerm Y] connect $net
