@@ -138,10 +138,11 @@ clean:
 
 # Whole sign-off of the final layout, then the own checks, which run whatever the sign-off gave. The
 # memory check says first what the run needs, from the peak that the last whole run measured, and
-# stops where memory and swap together fall short. Add --record or --release with SIGNOFF_FLAGS.
-SIGNOFF_JOBS ?= 4
-SIGNOFF_NEED_GB ?= 85
-SIGNOFF_MEASURED ?= run 010
+# stops where memory and swap together fall short. The sign-off's own process alone held 40 GB in
+# run 014, beside 29 GB for the mutants, so no job count fits a 47 GB machine without swap. Add --record or --release with SIGNOFF_FLAGS.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_NEED_GB ?= 95
+SIGNOFF_MEASURED ?= run 014, at 8 jobs
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff/ofe
 .PHONY: signoff

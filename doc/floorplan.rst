@@ -199,6 +199,11 @@ shift period, 5 ns              The tree's insertion delay (520 ps at SS) and wo
                                 cycle, so the period does not limit the depth.
 ==============================  =====================================================
 
+The figures in the table are those of run 012. The rebuild at the third RTL freeze has 54,739 SE
+pins (54,588 scan flip-flops and 151 clock gates), and ``make scan-enable-report`` gives a tree of
+4,414 buffers, 12 levels deep, with 575 ps of insertion delay and at most 213 ps of transition at
+an SE pin at SS.
+
 ``make scan-enable-report`` gives the depth, the latest arrival and the worst transition at the
 SE pins and inside the tree at SS in shift mode, the slack of each mode at both corners and the
 hold buffer count.

@@ -5,8 +5,7 @@ Bagamoyo-OFE is delivered as one hardened ASAP7 block, ``ofe``, of 362.88 x 181.
 SRAM macros inside. It meets the ISP stream switch on its south edge and the register ring, scan,
 clocks and resets on its west edge. The ports, streams and registers are described in the interface
 document, and the outline, macros and power grid are derived in Floorplan and clocking. The figures
-on this page come from run 010 (commit 92104ec) unless another source is named, and will be updated
-from the final run.
+on this page come from run 014 (commit 811b91d) unless another source is named.
 
 Placement in the ISP
 --------------------
@@ -65,8 +64,8 @@ two-stage synchronizers, with the data held stable, so you need no timing betwee
 outside the block. In functional mode every path between them is bounded to one ``core_clk`` cycle
 inside the block, and in shift mode both clocks come from the tester in phase at 5 ns.
 
-The clock trees insert about 330 to 430 ps between the ``core_clk`` pin and its registers at SS, and
-about 180 to 200 ps on ``ring_clk``. The models carry these latencies as clock tree paths. Balance
+The clock trees insert 377 to 438 ps between the ``core_clk`` pin and its sinks at SS (383 to
+398 ps at the port registers), and 223 to 232 ps on ``ring_clk`` (``make clock-report``). The models carry these latencies as clock tree paths. Balance
 the tree that clocks the stream switch's port registers to the same latency, because the port
 budgets count from the mean arrival of each clock at the block's registers.
 
@@ -140,7 +139,7 @@ because it only reaches the first stage of its synchronizer.
 
 The constraints hold ``scan_en`` constant in each mode, so no path from it is timed and the models
 carry no arc on it. Change ``scan_en`` only while both clocks are stopped, because its buffer tree
-(up to 51 buffers deep) reaches every scan flip-flop and clock gate without a timing check.
+(12 levels, 575 ps at SS) reaches every scan flip-flop and clock gate without a timing check.
 
 Read without the driving cell, as the models are written, the worst stream input misses hold by
 12.1 ps at SS and 5.2 ps at FF against the 0 ps minimum budget (``cflow_in_data[12]``, in the
@@ -229,10 +228,16 @@ IR drop below.
 Scan
 ----
 
-The block has 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) of 3,412 or 3,413 flip-flops
-each, 54,597 in all. Shift at 200 MHz on both clocks with ``scan_en`` at 1. Chain 0 begins with the
+The block has 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) of 3,411 or 3,412 flip-flops
+each, 54,588 in all. Shift at 200 MHz on both clocks with ``scan_en`` at 1. Chain 0 begins with the
 490 ``ring_clk`` flip-flops, followed by the lockup latch ``scan_lockup_latch`` (clocked by
-``ring_clk``) and 2,922 ``core_clk`` flip-flops. The other chains are clocked by ``core_clk`` alone.
+``ring_clk``) and 2,921 ``core_clk`` flip-flops. The other chains are clocked by ``core_clk`` alone.
+
+``scan_en`` is not timed in either mode, because the constraints hold it by case analysis. It
+reaches the 54,739 SE pins of the scan flip-flops and clock gates through a tree of 4,414 buffers,
+12 levels deep, whose insertion delay is 575 ps at SS, with at most 213 ps of transition at an SE
+pin. Set it at least one shift period (5 ns) before the first shift edge, and keep it until one
+period after the last.
 The scan flip-flops have an inverting output only, so the bit held at each position is the shifted
 bit or its inverse, and the chain description gives which for every position and for ``scan_out``.
 
@@ -268,9 +273,9 @@ for each ``fakeram7_256x32``) rather than from a model, so the power and the IR 
 Open items and known weaknesses
 -------------------------------
 
-- The block is not signed off at this commit. Run 010 failed only on the mutants, and a whole
-  sign-off run at the final commit is still to be made. The figures on this page will be taken from
-  that run.
+- The block is not signed off at this commit. The whole run 014 passed every check that ended, but
+  was stopped before the timing audit, routing, IR drop, clocks and goals had ended, and no release
+  run has been made. The README gives the two runs that are still needed.
 - The views are not kept in the repository, so the sign-off's comparison of committed and rebuilt
   views does not apply.
 - Both SPEF files come from one RC corner, so wire delays do not change between the SS and FF
@@ -280,6 +285,8 @@ Open items and known weaknesses
 - The GDS holds the SRAM macros as empty cells, so the merge at the top must supply their layout.
 - Against the 0 ps minimum budget, the stream inputs hold only with the assumed driver.
 - The abstract obstructs every layer over the whole outline, including the areas over its pins.
+- The mutant check leaves three survivors of 30 in the draw over all modules and five of 20 in
+  control logic. The bench guide gives the analysis of the first three and lists the others.
 - In the final netlist three stream outputs (``pix_in_ready``, ``cflow_in_ready``,
   ``flow_out_valid``) are known one edge later than in the RTL after reset from an unknown state,
   because the enable flip-flops of their clock gates are themselves unknown until the third edge.
