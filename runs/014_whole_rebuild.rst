@@ -42,7 +42,7 @@ every own check. For the whole run, the worktree at commit 811b91d took a copy o
 the same commands had made from identical inputs, and every stage reported its inputs unchanged.
 
 The whole run of ``make signoff`` with eight jobs and ``--record`` started on commit 811b91d at
-22:49 and was stopped after 190 minutes, before its end, because the working session ran out. By
+22:49 and was stopped after 186 minutes, before its end, because the working session ran out. By
 then 21 checks had passed, three had nothing to judge (rebuilt, frozen and antenna), and none
 had failed. The ``rtl`` check passed with 1,348 of 166,305
 compare points left to 20,000 random cycles. Still running or not started were the timing audit
