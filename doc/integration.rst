@@ -141,11 +141,11 @@ The constraints hold ``scan_en`` constant in each mode, so no path from it is ti
 carry no arc on it. Change ``scan_en`` only while both clocks are stopped, because its buffer tree
 (12 levels, 575 ps at SS) reaches every scan flip-flop and clock gate without a timing check.
 
-Read without the driving cell, as the models are written, the worst stream input misses hold by
-12.1 ps at SS and 5.2 ps at FF against the 0 ps minimum budget (``cflow_in_data[12]``, in the
-views built at commit 9be981a). In the
-block's own timing the assumed driver covers this. Time the stream inputs at the top with the models'
-hold checks and your real driver, not with the budget alone.
+Read without the driving cell, as the models are written, the worst stream input holds by 7.5 ps
+at SS (``pix_in_data[2]``), and the worst input of all, ``scan_in[9]``, misses hold by 1.8 ps at FF
+against the 0 ps minimum budget, in both modes (hold reports of ``make views`` on the layout of
+run 014). In the block's own timing the assumed driver covers this. Time the inputs at the top with
+the models' hold checks and your real driver, not with the budget alone.
 
 Hand-off views
 --------------
@@ -204,16 +204,16 @@ inside the block loads them. The models contain no power or leakage data.
 ============================================  ==================  ==================
 Figure (smallest slew and load)               SS                  FF
 ============================================  ==================  ==================
-clock to stream output                        454 to 607 ps       273 to 362 ps
-hold at the stream inputs                     203 to 324 ps       139 to 200 ps
-setup at the stream inputs                    -238 to -84 ps      -149 to -62 ps
-minimum period of ``core_clk``                667.6 ps            436.2 ps
-minimum period of ``ring_clk``                1,093 ps            732 ps
+clock to stream output                        468 to 609 ps       281 to 359 ps
+hold at the stream inputs                     227 to 316 ps       152 to 199 ps
+setup at the stream inputs                    -229 to -69 ps      -146 to -57 ps
+minimum period of ``core_clk``                664.7 ps            441.1 ps
+minimum period of ``ring_clk``                1,084 ps            742 ps
 ============================================  ==================  ==================
 
-These figures were read from the models that ``make views`` wrote for the layout of commit
-9be981a, which was built from the same RTL and flow as run 010. Hold checks of about 200 to 320 ps at SS are normal here, because the data must stay
-until the block's own tree has delivered the edge to the capturing register.
+These figures were read from the models that ``make views`` wrote for the layout of run 014
+(commit 811b91d). Hold checks of about 230 to 320 ps at SS are normal here, because the data must
+stay until the block's own tree has delivered the edge to the capturing register.
 
 The shift models carry the same arcs and checks as the functional ones. The scan flip-flops' checks
 in the cell library do not depend on ``scan_en``, so holding ``scan_en`` in a mode removes no check.
@@ -283,7 +283,8 @@ Open items and known weaknesses
 - Every figure that rests on the SRAM macros is an estimate, because their Liberty is typical only.
 - ``scan_en`` is not timed in either mode.
 - The GDS holds the SRAM macros as empty cells, so the merge at the top must supply their layout.
-- Against the 0 ps minimum budget, the stream inputs hold only with the assumed driver.
+- Against the 0 ps minimum budget, ``scan_in[9]`` holds only with the assumed driver: without it,
+  it misses hold by 1.8 ps at FF.
 - The abstract obstructs every layer over the whole outline, including the areas over its pins.
 - The mutant check leaves three survivors of 30 in the draw over all modules and five of 20 in
   control logic. The bench guide gives the analysis of the first three and lists the others.
