@@ -21,4 +21,5 @@ Run  Commit     Stage       WNS     TNS (ns)  Hold   Overflow  DRC    Cells     
 012  bc11248    ECO, GDS    +0.9    0         +6.8   0         0      -          planned scan_en tree
 013  9be981a    sign-off    -       -         -      -         -      -          survivors analysed, 86.7 %
 014  811b91d    sign-off    +15.1   0         +3.9   0         0      142,967    latency fix, stopped early
+015  5c1b81f    sign-off    -       -         -      -         -      -          recorded figures renewed
 ===  =========  ==========  ======  ========  =====  ========  =====  =========  ===========================
