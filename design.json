@@ -73,7 +73,8 @@
       "+test=ring_reset",
       "+test=resets",
       "+test=reach",
-      "+test=core_states"
+      "+test=core_states",
+      "+test=tall"
     ]
   },
   "spec": "doc/specification.rst",

@@ -338,7 +338,7 @@ module ofe_tb;
 
   // Arithmetic of the specification, for the frames that the bench makes itself
   localparam int DRAIN_PASSES = 11;
-  localparam int MAX_ROWS = 128;
+  localparam int MAX_ROWS = 256;
   localparam int FAR_NEAR_LIMIT = 2880;
   localparam int FAR_LIMIT = 6400;
 
@@ -1933,6 +1933,28 @@ module ofe_tb;
     run_made_frames(frames);
   endtask
 
+  // Hold flow-out at the start of a tall frame, so that the seed unit fills every flow row at level 3
+  // and must keep a finished word until the loader can take it
+  task automatic run_tall();
+    logic [15:0] origins [4];
+    origins = '{16'h0, 16'h0, 16'h0, 16'h0};
+    make_frame(0, "tall", 128, 160, 1, 2, origins, 1'b1);
+    if (error_count > 0) return;
+    gap_percent = '{0, 0, 0};
+    ready_percent = 100;
+    streams_restart(0);
+    write_case_registers(0);
+    write_start();
+    hold_ready(6000, 1500);
+
+    // Fail when the seed unit took every row, because then it was never held
+    note($sformatf("%0d of %0d homography-in beats taken while flow-out was held", feed_taken[HOMOGRAPHY], info(0, 2)));
+    if (feed_taken[HOMOGRAPHY] >= longint'(info(0, 2))) fail("the seed unit took every homography row while flow-out was held");
+    wait_frames(1, 400000);
+    check_drained();
+    check_counters(0, 1);
+  endtask
+
   // Assert the core reset alone at points across a frame, and see the block idle after each
   task automatic run_core_states();
     longint taken;
@@ -2037,6 +2059,7 @@ module ofe_tb;
       "reach": run_reach();
       "reach8": run_reach8();
       "core_states": run_core_states();
+      "tall": run_tall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ring_wait(4);
