@@ -641,6 +641,7 @@ module ofe_tb;
   int frames_done = 0;
   longint flow_taken = 0;
   longint frame_end_cycle = 0;
+  longint first_pixel_cycle = 0;
   longint last_activity_cycle = 0;
   longint beat_cycle [FLOW_DEPTH];
   logic flow_last_valid = 1'b0;
@@ -806,6 +807,7 @@ module ofe_tb;
           turn_cycle = core_cycle;
           turn_expected = STRIP_TURN_EDGES + int'(new_level);
         end
+        if (stream == PIXEL && feed_beat[PIXEL] == 0) first_pixel_cycle = core_cycle + 1;
         feed_taken[stream]++;
         feed_beat[stream]++;
         feed_offered[stream] = 1'b0;
@@ -1414,8 +1416,12 @@ module ofe_tb;
     return rows > 0 ? (interval + longint'(rows) - 1) / longint'(rows) : 0;
   endfunction
 
+  // Cycles of the workload frame from its first pixel-in beat to its last flow-out beat on the frozen RTL
+  localparam longint WORKLOAD_CYCLES = 62523;
+
   task automatic run_case(input string name, input bit figures, input int gap, input int ready);
     longint frame_cycles;
+    longint busy_cycles;
     longint pass_cycles;
     longint strip_cycles;
     load_case(0, name);
@@ -1438,6 +1444,15 @@ module ofe_tb;
       $display("FIGURE strip_cycles %0d", strip_cycles);
       $display("FIGURE lanes %0d", config_lanes);
       $display("FIGURE cycles %0d", frame_cycles);
+
+      // Fail when the frame takes longer than on the frozen RTL
+      busy_cycles = frame_end_cycle - first_pixel_cycle;
+      note($sformatf("%0d cycles from the first pixel-in beat to the last flow-out beat, at most %0d allowed",
+                     busy_cycles, WORKLOAD_CYCLES));
+      if (busy_cycles > WORKLOAD_CYCLES) begin
+        fail($sformatf("the workload frame took %0d cycles from its first pixel-in beat to its last flow-out beat, more than %0d",
+                       busy_cycles, WORKLOAD_CYCLES));
+      end
     end
     check_counters(0, 1);
   endtask
