@@ -338,7 +338,7 @@ module ofe_tb;
 
   // Arithmetic of the specification, for the frames that the bench makes itself
   localparam int DRAIN_PASSES = 11;
-  localparam int MAX_ROWS = 128;
+  localparam int MAX_ROWS = 256;
   localparam int FAR_NEAR_LIMIT = 2880;
   localparam int FAR_LIMIT = 6400;
 
@@ -641,6 +641,7 @@ module ofe_tb;
   int frames_done = 0;
   longint flow_taken = 0;
   longint frame_end_cycle = 0;
+  longint first_pixel_cycle = 0;
   longint last_activity_cycle = 0;
   longint beat_cycle [FLOW_DEPTH];
   logic flow_last_valid = 1'b0;
@@ -806,6 +807,7 @@ module ofe_tb;
           turn_cycle = core_cycle;
           turn_expected = STRIP_TURN_EDGES + int'(new_level);
         end
+        if (stream == PIXEL && feed_beat[PIXEL] == 0) first_pixel_cycle = core_cycle + 1;
         feed_taken[stream]++;
         feed_beat[stream]++;
         feed_offered[stream] = 1'b0;
@@ -1414,8 +1416,12 @@ module ofe_tb;
     return rows > 0 ? (interval + longint'(rows) - 1) / longint'(rows) : 0;
   endfunction
 
+  // Cycles of the workload frame from its first pixel-in beat to its last flow-out beat on the frozen RTL
+  localparam longint WORKLOAD_CYCLES = 62523;
+
   task automatic run_case(input string name, input bit figures, input int gap, input int ready);
     longint frame_cycles;
+    longint busy_cycles;
     longint pass_cycles;
     longint strip_cycles;
     load_case(0, name);
@@ -1438,6 +1444,15 @@ module ofe_tb;
       $display("FIGURE strip_cycles %0d", strip_cycles);
       $display("FIGURE lanes %0d", config_lanes);
       $display("FIGURE cycles %0d", frame_cycles);
+
+      // Fail when the frame takes longer than on the frozen RTL
+      busy_cycles = frame_end_cycle - first_pixel_cycle;
+      note($sformatf("%0d cycles from the first pixel-in beat to the last flow-out beat, at most %0d allowed",
+                     busy_cycles, WORKLOAD_CYCLES));
+      if (busy_cycles > WORKLOAD_CYCLES) begin
+        fail($sformatf("the workload frame took %0d cycles from its first pixel-in beat to its last flow-out beat, more than %0d",
+                       busy_cycles, WORKLOAD_CYCLES));
+      end
     end
     check_counters(0, 1);
   endtask
@@ -1933,6 +1948,28 @@ module ofe_tb;
     run_made_frames(frames);
   endtask
 
+  // Hold flow-out at the start of a tall frame, so that the seed unit fills every flow row at level 3
+  // and must keep a finished word until the loader can take it
+  task automatic run_tall();
+    logic [15:0] origins [4];
+    origins = '{16'h0, 16'h0, 16'h0, 16'h0};
+    make_frame(0, "tall", 128, 160, 1, 2, origins, 1'b1);
+    if (error_count > 0) return;
+    gap_percent = '{0, 0, 0};
+    ready_percent = 100;
+    streams_restart(0);
+    write_case_registers(0);
+    write_start();
+    hold_ready(6000, 1500);
+
+    // Fail when the seed unit took every row, because then it was never held
+    note($sformatf("%0d of %0d homography-in beats taken while flow-out was held", feed_taken[HOMOGRAPHY], info(0, 2)));
+    if (feed_taken[HOMOGRAPHY] >= longint'(info(0, 2))) fail("the seed unit took every homography row while flow-out was held");
+    wait_frames(1, 400000);
+    check_drained();
+    check_counters(0, 1);
+  endtask
+
   // Assert the core reset alone at points across a frame, and see the block idle after each
   task automatic run_core_states();
     longint taken;
@@ -2037,6 +2074,7 @@ module ofe_tb;
       "reach": run_reach();
       "reach8": run_reach8();
       "core_states": run_core_states();
+      "tall": run_tall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ring_wait(4);
