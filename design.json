@@ -73,8 +73,7 @@
       "+test=ring_reset",
       "+test=resets",
       "+test=reach",
-      "+test=core_states",
-      "+test=tall"
+      "+test=core_states"
     ]
   },
   "spec": "doc/specification.rst",

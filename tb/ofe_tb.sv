@@ -1934,6 +1934,8 @@ module ofe_tb;
     gap_percent = '{0, 0, 0};
     ready_percent = 100;
     run_made_frame(0, 7, 1'b0);
+    if (error_count > 0) return;
+    run_tall(8);
   endtask
 
   // The frame that fails at REACH 8: flow-out columns 58 to 61 of every full strip are wrong
@@ -1950,8 +1952,10 @@ module ofe_tb;
 
   // Hold flow-out at the start of a tall frame, so that the seed unit fills every flow row at level 3
   // and must keep a finished word until the loader can take it
-  task automatic run_tall();
+  task automatic run_tall(input int frame_count);
     logic [15:0] origins [4];
+    longint homography_before;
+    longint homography_taken;
     origins = '{16'h0, 16'h0, 16'h0, 16'h0};
     make_frame(0, "tall", 128, 160, 1, 2, origins, 1'b1);
     if (error_count > 0) return;
@@ -1959,15 +1963,17 @@ module ofe_tb;
     ready_percent = 100;
     streams_restart(0);
     write_case_registers(0);
+    homography_before = feed_taken[HOMOGRAPHY];
     write_start();
     hold_ready(6000, 1500);
 
     // Fail when the seed unit took every row, because then it was never held
-    note($sformatf("%0d of %0d homography-in beats taken while flow-out was held", feed_taken[HOMOGRAPHY], info(0, 2)));
-    if (feed_taken[HOMOGRAPHY] >= longint'(info(0, 2))) fail("the seed unit took every homography row while flow-out was held");
+    homography_taken = feed_taken[HOMOGRAPHY] - homography_before;
+    note($sformatf("%0d of %0d homography-in beats taken while flow-out was held", homography_taken, info(0, 2)));
+    if (homography_taken >= longint'(info(0, 2))) fail("the seed unit took every homography row while flow-out was held");
     wait_frames(1, 400000);
     check_drained();
-    check_counters(0, 1);
+    check_counters(0, frame_count);
   endtask
 
   // Assert the core reset alone at points across a frame, and see the block idle after each
@@ -2074,7 +2080,7 @@ module ofe_tb;
       "reach": run_reach();
       "reach8": run_reach8();
       "core_states": run_core_states();
-      "tall": run_tall();
+      "tall": run_tall(1);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ring_wait(4);
