@@ -14,7 +14,7 @@ while [ $# -gt 0 ]; do
     *) break ;;
   esac
 done
-runs=${*:-workload stalls edges clamp boundary offsets ring core_reset ring_reset resets reach core_states tall}
+runs=${*:-workload stalls edges clamp boundary offsets ring core_reset ring_reset resets reach core_states}
 
 folder=build/bench/poppy
 mkdir -p "$folder"
