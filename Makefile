@@ -138,11 +138,12 @@ clean:
 
 # Whole sign-off of the final layout, then the own checks, which run whatever the sign-off gave. The
 # memory check says first what the run needs, from the peak that the last whole run measured, and
-# stops where memory and swap together fall short. The sign-off's own process alone held 40 GB in
-# run 014, beside 29 GB for the mutants, so no job count fits a 47 GB machine without swap. Add --record or --release with SIGNOFF_FLAGS.
-SIGNOFF_JOBS ?= 8
-SIGNOFF_NEED_GB ?= 95
-SIGNOFF_MEASURED ?= run 014, at 8 jobs
+# stops where memory and swap together fall short. The sign-off's own process alone held 46 GB in
+# run 016, beside 21 to 29 GB for the mutants, so no job count fits a 47 GB machine without swap.
+# Run 016 measured the figure at four jobs. Add --record or --release with SIGNOFF_FLAGS.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_NEED_GB ?= 90
+SIGNOFF_MEASURED ?= run 016, at 4 jobs
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff/ofe
 .PHONY: signoff
