@@ -5,7 +5,7 @@ Bagamoyo-OFE is delivered as one hardened ASAP7 block, ``ofe``, of 362.88 x 181.
 SRAM macros inside. It meets the ISP stream switch on its south edge and the register ring, scan,
 clocks and resets on its west edge. The ports, streams and registers are described in the interface
 document, and the outline, macros and power grid are derived in Floorplan and clocking. The figures
-on this page come from run 014 (commit 811b91d) unless another source is named.
+on this page come from run 014 on the layout of commit 811b91d unless another run is named.
 
 Placement in the ISP
 --------------------
@@ -257,12 +257,12 @@ M9     vertical    1.6         21.6 um   17 VDD straps (x 6.56 to 352.16 um) and
 =====  ==========  ==========  ========  ===================================================
 
 =======================================  ======================  ===========================
-Figure (run 010)                         Value                   Limit
+Figure (run)                             Value                   Limit
 =======================================  ======================  ===========================
-static IR drop, VDD                      1.69 %                  3 % per rail
-static IR drop, VSS                      1.45 %                  3 % per rail
-power on the workload, TT                180.2 mW
-SLVT share of the routed cells           20.3 %                  28 %
+static IR drop, VDD (016)                1.69 %                  3 % per rail
+static IR drop, VSS (016)                1.42 %                  3 % per rail
+power on the workload, TT (015)          177.3 mW
+SLVT share of the routed cells (014)     18.5 %                  28 %
 =======================================  ======================  ===========================
 
 The IR drop is measured inside the block from its M9 pins, so the parent's own drop to those pins
@@ -273,9 +273,10 @@ for each ``fakeram7_256x32``) rather than from a model, so the power and the IR 
 Open items and known weaknesses
 -------------------------------
 
-- The block is not signed off at this commit. The whole run 014 passed every check that ended, but
-  was stopped before the timing audit, routing, IR drop, clocks and goals had ended, and no release
-  run has been made. The README gives the two runs that are still needed.
+- The block is not signed off. The release run 016 on commit 6b384b5 passed every check that
+  ended, but was stopped in the timing audit of the functional constraints, before ``routing``,
+  ``clocks``, ``goals``, ``faults``, ``levels`` and the record comparison had ended. The README
+  gives the run that is still needed.
 - The views are not kept in the repository, so the sign-off's comparison of committed and rebuilt
   views does not apply.
 - Both SPEF files come from one RC corner, so wire delays do not change between the SS and FF

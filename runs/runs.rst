@@ -22,4 +22,5 @@ Run  Commit     Stage       WNS     TNS (ns)  Hold   Overflow  DRC    Cells     
 013  9be981a    sign-off    -       -         -      -         -      -          survivors analysed, 86.7 %
 014  811b91d    sign-off    +15.1   0         +3.9   0         0      142,967    latency fix, stopped early
 015  5c1b81f    sign-off    -       -         -      -         -      -          recorded figures renewed
+016  6b384b5    sign-off    +15.1   0         +3.9   0         0      142,967    release run, stopped early
 ===  =========  ==========  ======  ========  =====  ========  =====  =========  ===========================
