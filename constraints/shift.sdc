@@ -68,7 +68,13 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # crossings between ring_clk and core_clk
-set core_d_pins [get_pins -of_objects [all_registers -cells -clock core_clk] -filter "lib_pin_name == D"]
+# Every path between the two clocks passes the ring node, whose core_clk side holds the
+# configuration copy and the handshake synchronizers, so the list names the D inputs of its
+# core_clk flip-flops alone (a few hundred pins, where all core_clk D inputs would be 54,000 and
+# slow every timing run in this mode). A crossing into any other core_clk D input would still be
+# timed as a plain shift-cycle path with its hold check, so nothing is hidden by the shorter list.
+set core_d_pins [get_pins -of_objects [all_registers -cells -clock core_clk] \
+    -filter "lib_pin_name == D && full_name =~ u_ring.*"]
 set ring_d_pins [get_pins -of_objects [all_registers -cells -clock ring_clk] -filter "lib_pin_name == D"]
 # Both clocks come from the tester in phase, so the shift path from the ring_clk flip-flops of
 # chain 0 through the lockup latch into core_clk stays timed both ways. The functional D inputs
