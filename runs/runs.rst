@@ -23,4 +23,5 @@ Run  Commit     Stage       WNS     TNS (ns)  Hold   Overflow  DRC    Cells     
 014  811b91d    sign-off    +15.1   0         +3.9   0         0      142,967    latency fix, stopped early
 015  5c1b81f    sign-off    -       -         -      -         -      -          recorded figures renewed
 016  6b384b5    sign-off    +15.1   0         +3.9   0         0      142,967    release run, stopped early
+017  a5b614a    sign-off    +15.1   0         +3.9   0         0      142,967    release run, SIGNOFF PASS
 ===  =========  ==========  ======  ========  =====  ========  =====  =========  ===========================
