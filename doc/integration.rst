@@ -5,7 +5,8 @@ Bagamoyo-OFE is delivered as one hardened ASAP7 block, ``ofe``, of 362.88 x 181.
 SRAM macros inside. It meets the ISP stream switch on its south edge and the register ring, scan,
 clocks and resets on its west edge. The ports, streams and registers are described in the interface
 document, and the outline, macros and power grid are derived in Floorplan and clocking. The figures
-on this page come from run 014 on the layout of commit 811b91d unless another run is named.
+on this page come from run 014 on the layout of commit 811b91d unless another run is named. Release
+run 017 rebuilt that layout unchanged at commit a5b614a.
 
 Placement in the ISP
 --------------------
@@ -259,10 +260,10 @@ M9     vertical    1.6         21.6 um   17 VDD straps (x 6.56 to 352.16 um) and
 =======================================  ======================  ===========================
 Figure (run)                             Value                   Limit
 =======================================  ======================  ===========================
-static IR drop, VDD (016)                1.69 %                  3 % per rail
-static IR drop, VSS (016)                1.42 %                  3 % per rail
-power on the workload, TT (015)          177.3 mW
-SLVT share of the routed cells (014)     18.5 %                  28 %
+static IR drop, VDD (017)                1.69 %                  3 % per rail
+static IR drop, VSS (017)                1.42 %                  3 % per rail
+power on the workload, TT (017)          177.3 mW
+SLVT share of the routed cells (017)     18.5 %                  28 %
 =======================================  ======================  ===========================
 
 The IR drop is measured inside the block from its M9 pins, so the parent's own drop to those pins
@@ -273,10 +274,9 @@ for each ``fakeram7_256x32``) rather than from a model, so the power and the IR 
 Open items and known weaknesses
 -------------------------------
 
-- The block is not signed off. The release run 016 on commit 6b384b5 passed every check that
-  ended, but was stopped in the timing audit of the functional constraints, before ``routing``,
-  ``clocks``, ``goals``, ``faults``, ``levels`` and the record comparison had ended. The README
-  gives the run that is still needed.
+- The block is signed off at release 1.0, commit a5b614a: release run 017 ended with ``SIGNOFF
+  PASS``. The open items below did not stop that verdict.
+- The block has 118,539 synthesized cells at two lanes, against the planned size of about 80,000.
 - The views are not kept in the repository, so the sign-off's comparison of committed and rebuilt
   views does not apply.
 - Both SPEF files come from one RC corner, so wire delays do not change between the SS and FF
@@ -287,8 +287,10 @@ Open items and known weaknesses
 - Against the 0 ps minimum budget, ``scan_in[9]`` holds only with the assumed driver: without it,
   it misses hold by 1.8 ps at FF.
 - The abstract obstructs every layer over the whole outline, including the areas over its pins.
-- The mutant check leaves three survivors of 30 in the draw over all modules and five of 20 in
-  control logic. The bench guide gives the analysis of the first three and lists the others.
+- The mutant check of run 017 leaves three survivors of 30 in the draw over all modules and three
+  of 20 in control logic (97, 101 and 110). The bench guide gives the analysis of each, except
+  for 110: every bench run catches it on a scratch copy of the RTL, and why it survives in the
+  sign-off is not known.
 - In the final netlist three stream outputs (``pix_in_ready``, ``cflow_in_ready``,
   ``flow_out_valid``) are known one edge later than in the RTL after reset from an unknown state,
   because the enable flip-flops of their clock gates are themselves unknown until the third edge.
