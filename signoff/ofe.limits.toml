@@ -96,3 +96,14 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 1.999
 max = 2.001
+
+# Release 1.1, power and area recovery at the same clock and outline: workload power at TT on the
+# locked bench (177.3 mW at release 1.0, of which 87.9 mW are the SRAMs' estimates), with no growth
+# of the standard-cell area (29,728.3 um2 at release 1.0).
+[[goal]]
+figure = "power_mw"
+max = 160
+
+[[goal]]
+figure = "cell_area_um2"
+max = 29730
