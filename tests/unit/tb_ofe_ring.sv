@@ -260,6 +260,91 @@ module tb_ofe_ring;
     core_rst = 1'b0;
   endtask
 
+  // Status word that the core loaded with its acknowledge; it must hold while the ring's request stands
+  logic [64:0] status_loaded;
+  bit          status_watch = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (status_watch) begin
+      if (dut.status_hold !== status_loaded) begin
+        fail($sformatf("status word changed to %h while the ring's request stands, loaded %h", dut.status_hold,
+                       status_loaded));
+        status_watch = 1'b0;
+      end
+    end
+  end
+
+  // Assert the core reset after the ring_clk edge that first samples a status acknowledge, so the
+  // reset falls between the load and the ring node's take. The counts change with the reset as the
+  // core's do, so a word reloaded in the reset differs from the one loaded.
+  task automatic status_reset_take();
+    logic [64:0] taken;
+    logic [15:0] loaded_status [5];
+    realtime acknowledged;
+    realtime reset_time;
+    stat_reach = 16'hA5C3;
+    stat_offset = 16'h5A3C;
+    stat_sat = 16'h0FF1;
+    idle(40);
+    fork
+      @(posedge dut.status_ack);
+      idle(100);
+    join_any
+    disable fork;
+    if (dut.status_ack !== 1'b1) begin
+      fail("no status acknowledge within 100 ring_clk cycles");
+      return;
+    end
+    status_loaded = dut.status_hold;
+    acknowledged = $realtime;
+    status_watch = 1'b1;
+    @(posedge ring_clk);
+    #100;
+    if (!dut.status_req || !dut.status_ack) begin
+      fail("no status transfer in progress at the ring_clk edge after the acknowledge");
+    end
+    @(negedge core_clk);
+    core_rst = 1'b1;
+    reset_time = $realtime;
+    stat_reach = 16'd0;
+    stat_offset = 16'd0;
+    stat_sat = 16'd0;
+
+    // The ring node takes the word on the edge that lowers its request
+    fork
+      @(negedge dut.status_req);
+      idle(10);
+    join_any
+    disable fork;
+    #1;
+    if (dut.status_req !== 1'b0) begin
+      fail("the ring node took no status within 10 ring_clk cycles of the core reset");
+    end
+    taken = {dut.status_busy, dut.status_reach, dut.status_offset, dut.status_sat, dut.status_frames};
+    status_watch = 1'b0;
+    $display("tb_ofe_ring: status loaded %h, core reset %0.1f ns and take %0.1f ns after the acknowledge, taken %h",
+             status_loaded, (reset_time - acknowledged) / 1000.0, ($realtime - acknowledged) / 1000.0, taken);
+    if (taken !== status_loaded) begin
+      fail($sformatf("ring node took status %h, loaded at the acknowledge as %h", taken, status_loaded));
+    end
+
+    // Read the status back over the ring while the core stays in reset, so no transfer follows
+    loaded_status = '{{15'd0, status_loaded[64]}, status_loaded[63:48], status_loaded[47:32], status_loaded[31:16],
+                      status_loaded[15:0]};
+    for (int index = 0; index < 5; index++) begin
+      status_model[index] = loaded_status[index];
+    end
+    check_register(8'h01);
+    check_register(8'h10);
+    check_register(8'h11);
+    check_register(8'h12);
+    check_register(8'h13);
+    @(negedge core_clk);
+    core_rst = 1'b0;
+    settle_status(1'b0);
+    check_register(8'h10);
+  endtask
+
   logic [15:0] value;
   logic [15:0] model_saved [32];
   logic [7:0]  bytes [4];
@@ -528,6 +613,10 @@ module tb_ofe_ring;
       status_model[3] = written;
       check_register(8'h12);
     end
+
+    // Core reset between the status acknowledge and the ring node's take
+    $display("tb_ofe_ring: core reset while the ring node takes the status");
+    status_reset_take();
 
     $display("tb_ofe_ring: %0d output bytes checked, %0d copies, %0d starts, %0d errors", checked_bytes, loads,
              starts, errors);
