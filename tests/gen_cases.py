@@ -2,6 +2,7 @@
 # Test case generator
 
 import argparse
+import math
 import random
 import sys
 from dataclasses import dataclass, field
@@ -51,6 +52,36 @@ def make_texture(seed, width, height, layers=((24, 350), (10, 300), (4, 120))):
     for blur, amplitude in layers:
         total += texture_layer(rng, width, height, blur, amplitude)
     return np.clip(total, 0, 1023)
+
+
+# Waves
+
+TWO_PI = 6.283185307179586
+
+
+def sine(angle):
+    # reduce to [-pi, pi], then sum the series, which stays within 1e-15 there
+    angle -= TWO_PI * math.floor(angle / TWO_PI + 0.5)
+    term = angle
+    total = angle
+    for n in range(1, 14):
+        term *= -angle * angle / ((2 * n) * (2 * n + 1))
+        total += term
+    return total
+
+
+def wave_frames(width, height, motion, phases):
+    # Sum one horizontal and one vertical sine wave and sample the current frame at the translation
+    # (shift_x, shift_y), so that every pixel moves by exactly that much
+    phase_x, phase_y = phases
+
+    def luma(x, y):
+        return math.floor(512 + 80 * sine(0.1 * x + phase_x) + 80 * sine(0.08 * y + phase_y) + 0.5)
+
+    previous = np.array([[luma(x, y) for x in range(width)] for y in range(height)], dtype=np.int64)
+    current = np.array([[luma(x + motion.shift_x, y + motion.shift_y) for x in range(width)]
+                        for y in range(height)], dtype=np.int64)
+    return previous, current, motion.flow(width, height)
 
 
 # Motion
@@ -220,6 +251,9 @@ class Case:
     object_shift: int = 0
     object_period: int = 0
     patch: tuple = None
+    waves: tuple = None
+    level0_start: tuple = None
+    error_bound: float = 0.0
 
 
 def case_list():
@@ -233,6 +267,7 @@ def case_list():
     edges_seed = Motion(shift_x=1.25, shift_y=0.25, rotation=0.002)
     offsets_motion = Motion(shift_x=-3.0, shear_x=0.2)
     clamp_motion = Motion(shift_x=24.0, shift_y=-12.0, rotation=0.05)
+    converge_motion = Motion(shift_x=1.5, shift_y=-1.0)
     return [
         Case("small", model.Registers(128, 32, 64, 2), 11, small_motion, small_seed),
         Case("small2", model.Registers(128, 32, 200, 3, (model.band_origin_value(1, -1), 0, 0, 0)),
@@ -248,12 +283,16 @@ def case_list():
         Case("offsets", model.Registers(128, 32, 64, 2), 61, offsets_motion, offsets_motion),
         Case("reach14", model.Registers(128, 32, 64, 14), 71, offsets_motion, offsets_motion,
              object_start=44, object_shift=14, object_period=64),
+        Case("converge", model.Registers(128, 16, 64, 4), 0, converge_motion, waves=(1.0, 2.0),
+             level0_start=(40, -32), error_bound=1.2),
     ]
 
 
 def case_frames(case):
     width, height = case.registers.frame_width, case.registers.frame_height
-    if case.object_period:
+    if case.waves:
+        previous, current, truth = wave_frames(width, height, case.motion, case.waves)
+    elif case.object_period:
         previous, current, truth = striped_object_frames(case.seed, width, height, case.motion,
                                                          case.object_start, case.object_shift,
                                                          case.object_period)
@@ -264,6 +303,52 @@ def case_frames(case):
         previous, current, truth = textured_frames(case.seed, width, height, case.motion,
                                                    case.patch)
     return pyramid(previous), pyramid(current), truth
+
+
+# Level 0 from a given coarser flow
+
+def level0_run(registers, previous, current, coarse_u, coarse_v):
+    reach = registers.reach_columns()
+    cflow, flow_out, strips = [], [], []
+    width, height = model.level_size(registers, 0)
+    iteration_u = np.zeros((model.ITERATIONS + 1, height, width), dtype=np.int64)
+    iteration_v = np.zeros_like(iteration_u)
+    for strip in model.level_strips(registers, 0):
+        band, template = model.load_strip(strip, model.pixel_in_beats(strip, previous, current))
+        beats = model.coarser_flow_beats(strip, coarse_u, coarse_v)
+        cflow += beats
+        u0, v0 = model.upsample_strip(strip, *model.load_coarser_flow(strip, beats))
+        strip_result = model.run_strip(strip, band, template, u0, v0, registers.lam, reach)
+        strips.append(strip_result)
+        columns = slice(strip.x0, strip.x0 + strip.width)
+        for iteration, (u, v) in enumerate(strip_result.flows):
+            iteration_u[iteration, :, columns] = u
+            iteration_v[iteration, :, columns] = v
+        flow_out += model.flow_out_beats(strip, *strip_result.flows[-1])
+    return cflow, flow_out, strips, (iteration_u, iteration_v)
+
+
+def restart_level0(case, result, previous, current):
+    # Run level 0 again from a uniform coarser flow and put it in place of the model's own level 0.
+    # The streams are independent, so coarser-flow-in may carry any flow. The model's level 0 is
+    # first repeated from its own coarser flow, to check the replacement against it.
+    registers = case.registers
+    own = level0_run(registers, previous[0], current[0], *result.flows[1])
+    cflow_count, flow_count = len(own[0]), len(own[1])
+    assert result.coarser_flow_in[-cflow_count:] == own[0] and result.flow_out[-flow_count:] == own[1]
+
+    coarse_u, coarse_v = (np.full(result.flows[1][0].shape, value, dtype=np.int64)
+                          for value in case.level0_start)
+    cflow, flow_out, strips, flows = level0_run(registers, previous[0], current[0], coarse_u, coarse_v)
+    result.coarser_flow_in[-cflow_count:] = cflow
+    result.flow_out[-flow_count:] = flow_out
+    for name in ("reach_count", "offset_count", "sat_count"):
+        change = sum(getattr(strip, name) for strip in strips) - sum(getattr(strip, name) for strip in own[2])
+        setattr(result, name, getattr(result, name) + change)
+    result.offsets[0] = [strip.offsets for strip in strips]
+    result.iteration_flows[0] = flows
+    result.flows[0] = tuple(flow[model.ITERATIONS] for flow in flows)
+    return result
 
 
 # Output
@@ -282,6 +367,22 @@ def info_values(case, result):
             result.passes, result.strips]
 
 
+def goal_values(case):
+    # the true level-0 flow of a translation, and the bound on the mean level-0 error in 1/1000 pixel
+    motion = case.motion
+    assert (motion.rotation, motion.shear_x, motion.shear_y, motion.perspective) == (0, 0, 0, 0)
+    true_u, true_v = round(32 * motion.shift_x), round(32 * motion.shift_y)
+    assert (true_u, true_v) == (32 * motion.shift_x, 32 * motion.shift_y)
+    return [true_u & 0xFFFFFFFF, true_v & 0xFFFFFFFF, round(1000 * case.error_bound)]
+
+
+def level0_error(case, result, truth):
+    # mean distance of each level-0 iteration's flow to the true flow, in pixels
+    iteration_u, iteration_v = result.iteration_flows[0]
+    return [float(np.hypot(iteration_u[k] / 32 - truth[0], iteration_v[k] / 32 - truth[1]).mean())
+            for k in range(model.ITERATIONS + 1)]
+
+
 def check_intent(case, result):
     # make sure each case exercises what it was made for
     reach_count, offset_count, sat_count = result.counters()
@@ -293,6 +394,8 @@ def check_intent(case, result):
         for level in (1, 0):
             residues = {offset[0] % 3 for strip in result.offsets[level] for offset in strip}
             assert residues == {0, 1, 2}, "level %d offsets mod 3 are %s" % (level, residues)
+    if case.name == "converge":
+        assert result.sat_count == 0 and result.reach_count == 0, "converge case saturates or leaves the reach"
     if case.name == "edges":
         widths = [strip.width for strip in model.level_strips(case.registers, 3)]
         assert widths == [64, 32], widths
@@ -320,6 +423,10 @@ def describe(case, result, truth):
             columns.append("%6.2f %6.2f" % (u.mean(), v.mean()))
             distances.append("%5.2f" % np.hypot(u - true_u, v - true_v).mean())
         print("  " + "   ".join(columns + distances))
+    if case.error_bound:
+        errors = level0_error(case, result, truth)
+        print("  level 0 mean distance to the true flow by iteration: %s; bound %.2f"
+              % (", ".join("%.3f" % error for error in errors), case.error_bound))
 
 
 def generate(case, output):
@@ -331,6 +438,8 @@ def generate(case, output):
     homography = homography_rows(case.homography, case.registers.frame_width,
                                  case.registers.frame_height)
     result = model.run_frame(case.registers, previous, current, homography)
+    if case.level0_start:
+        result = restart_level0(case, result, previous, current)
     check_intent(case, result)
     describe(case, result, truth)
 
@@ -341,6 +450,8 @@ def generate(case, output):
     write_hex(folder / "cflow.hex", result.coarser_flow_in or [0], 16)
     write_hex(folder / "homog.hex", result.homography_in, 16)
     write_hex(folder / "flow.hex", result.flow_out, 16)
+    if case.error_bound:
+        write_hex(folder / "goal.hex", goal_values(case), 8)
     print("  wrote %s" % folder)
 
 

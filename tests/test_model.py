@@ -247,6 +247,22 @@ def translation_converges():
     assert offsets[-1] < 0.15 and errors[-1] < 0.5 * errors[0], (offsets, errors)
 
 
+@check
+def translation_from_coarser_flow_converges():
+    case = next(case for case in gen_cases.case_list() if case.name == "converge")
+    previous, current, truth = gen_cases.case_frames(case)
+    homography = gen_cases.homography_rows(case.homography, case.registers.frame_width,
+                                           case.registers.frame_height)
+    result = model.run_frame(case.registers, previous, current, homography)
+    result = gen_cases.restart_level0(case, result, previous, current)
+    true_flow = (case.motion.shift_x, case.motion.shift_y)
+    errors = gen_cases.level0_error(case, result, true_flow)
+    print("    level 0 mean distance to the true flow by iteration: "
+          + ", ".join("%.3f" % value for value in errors) + "; bound %.2f" % case.error_bound)
+    assert errors[0] > case.error_bound, errors
+    assert errors[-1] <= case.error_bound, errors
+
+
 # Streams
 
 @check
@@ -319,7 +335,9 @@ def committed_cases_match_model():
             if not committed.exists():
                 raise AssertionError("case %s has not been generated" % case.name)
             gen_cases.generate(case, Path(folder))
-            for name in ("info.hex", "pix.hex", "cflow.hex", "homog.hex", "flow.hex"):
+            names = sorted(path.name for path in (Path(folder) / case.name).iterdir())
+            assert names == sorted(path.name for path in committed.iterdir()), (case.name, names)
+            for name in names:
                 fresh = (Path(folder) / case.name / name).read_text()
                 assert fresh == (committed / name).read_text(), "%s/%s differs" % (case.name, name)
 
