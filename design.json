@@ -73,7 +73,9 @@
       "+test=ring_reset",
       "+test=resets",
       "+test=reach",
-      "+test=core_states"
+      "+test=core_states",
+      "+test=power_up",
+      "+test=converge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -647,7 +647,13 @@ module ofe_tb;
   logic flow_last_valid = 1'b0;
   logic flow_last_ready = 1'b0;
   logic [63:0] flow_last_data = '0;
+  logic [63:0] flow_got [FLOW_DEPTH];
   bit streams_in_reset = 1'b0;
+
+  // Power-up run: every input stream offers a beat and flow_out_ready is high through the core reset.
+  // Beats of flow-out in the first three edges belong to no frame and are not compared.
+  bit power_up_offer = 1'b0;
+  int quiet_samples = 0;
 
   // Strip ends held on pixel-in
   localparam int STRIP_END_GAP = 200;
@@ -764,6 +770,17 @@ module ofe_tb;
 
   function automatic void drive_inputs();
     logic [31:0] noise;
+    logic [127:0] offered [3];
+    if (power_up_offer) begin
+      for (int stream = 0; stream < 3; stream++) offered[stream] = idle_data(stream);
+      pix_in_valid = 1'b1;
+      pix_in_data = offered[PIXEL];
+      cflow_in_valid = 1'b1;
+      cflow_in_data = offered[COARSE][63:0];
+      homog_in_valid = 1'b1;
+      homog_in_data = offered[HOMOGRAPHY][63:0];
+      return;
+    end
     if (!core_rst_n && !streams_in_reset) streams_abandon();
     streams_in_reset = !core_rst_n;
     for (int stream = 0; stream < 3; stream++) begin
@@ -853,6 +870,7 @@ module ofe_tb;
                      $signed(flow_out_data[15:0]), $signed(flow_out_data[31:16]), $signed(flow_out_data[47:32]), $signed(flow_out_data[63:48]),
                      $signed(expected[15:0]), $signed(expected[31:16]), $signed(expected[47:32]), $signed(expected[63:48])));
     end
+    flow_got[flow_beat] = flow_out_data;
     beat_cycle[flow_beat] = core_cycle + 1;
     last_activity_cycle = core_cycle;
     flow_beat++;
@@ -873,7 +891,7 @@ module ofe_tb;
 
   // Drop flow_out_ready while the stream switch's channel is in reset
   function automatic void drive_ready();
-    flow_out_ready = !ready_hold && chance(READY_SOURCE, ready_percent) && core_rst_n;
+    flow_out_ready = power_up_offer || (!ready_hold && chance(READY_SOURCE, ready_percent) && core_rst_n);
   endfunction
 
   function automatic void sample_flow();
@@ -885,7 +903,7 @@ module ofe_tb;
     if (live && flow_last_valid && !flow_last_ready && (flow_out_valid !== 1'b1 || flow_out_data !== flow_last_data)) begin
       fail("flow-out dropped or changed a beat before it was taken");
     end
-    if (flow_out_valid === 1'b1 && flow_out_ready) take_flow_beat();
+    if (flow_out_valid === 1'b1 && flow_out_ready && !power_up_offer) take_flow_beat();
     flow_last_valid = core_rst_n && flow_out_valid === 1'b1;
     flow_last_ready = flow_out_ready;
     flow_last_data = flow_out_data;
@@ -894,10 +912,13 @@ module ofe_tb;
   // Keep every ready and flow_out_valid low from the third edge after core_rst_n falls until the
   // first edge after the synchronized reset ends
   function automatic void check_core_quiet();
-    if (checks_armed && ((!core_rst_n && core_edges_since_fall >= 3) || (core_rst_n && core_edges_since_release <= 2))) begin
+    if ((checks_armed || power_up_offer) &&
+        ((!core_rst_n && core_edges_since_fall >= 3) || (core_rst_n && core_edges_since_release <= 2))) begin
+      if (power_up_offer) quiet_samples++;
       if ({pix_in_ready, cflow_in_ready, homog_in_ready, flow_out_valid} !== 4'b0000) begin
-        fail($sformatf("ready %b%b%b or flow_out_valid %b is not low during the core reset",
-                       pix_in_ready, cflow_in_ready, homog_in_ready, flow_out_valid));
+        fail($sformatf("ready %b%b%b or flow_out_valid %b is not low during the core reset (%0d edges after the fall, %0d after the release)",
+                       pix_in_ready, cflow_in_ready, homog_in_ready, flow_out_valid, core_edges_since_fall,
+                       core_edges_since_release));
       end
     end
   endfunction
@@ -2034,6 +2055,87 @@ module ofe_tb;
     check_counters(0, 1);
   endtask
 
+  // Power up with every input stream offering a beat from before the first core_clk edge. The main
+  // block holds core_rst_n low from before that edge; the quiet check covers the window.
+  task automatic run_power_up();
+    power_up_offer = 1'b0;
+    $asserton;
+    note($sformatf("ready and flow_out_valid checked low on %0d samples from the third edge of the power-up reset",
+                   quiet_samples));
+    if (quiet_samples < 10) fail($sformatf("the power-up reset window was checked on only %0d samples", quiet_samples));
+    read_registers();
+    expect_idle("after the power-up reset");
+  endtask
+
+  // Run a translated frame whose level 0 starts from a uniform coarser flow, and measure the
+  // level-0 flow against the true motion from the case's goal file
+  task automatic run_converge();
+    logic [31:0] goal [4];
+    int level_strips;
+    int first_cflow;
+    int first_flow;
+    int pixels;
+    int packet_column;
+    logic [63:0] word;
+    real true_u;
+    real true_v;
+    real bound;
+    real u;
+    real v;
+    real start_error;
+    real final_error;
+
+    // Read the true flow and the bound
+    for (int k = 0; k < 4; k++) goal[k] = EMPTY;
+    $readmemh("tests/cases/converge/goal.hex", goal);
+    if (goal[2] === EMPTY || goal[3] !== EMPTY) begin
+      fail("case converge: goal.hex is missing or does not hold 3 values");
+      return;
+    end
+    true_u = real'($signed(goal[0])) / 32.0;
+    true_v = real'($signed(goal[1])) / 32.0;
+    bound = real'(goal[2]) / 1000.0;
+
+    run_case("converge", 1'b0, 0, 100);
+    if (frames_done < 1) return;
+
+    // Measure the start flow that coarser-flow-in gave level 0, and the flow that came out
+    level_strips = (level_width(0, 0) + 63) / 64;
+    first_cflow = stream_count(0, COARSE) - level_strips * level_height(0, 0) * 16;
+    first_flow = flow_row_start(0, 0, 0, 0);
+    start_error = 0.0;
+    final_error = 0.0;
+    pixels = 0;
+    for (int s = 0; s < level_strips; s++) begin
+      for (int y = 0; y < level_height(0, 0); y++) begin
+        for (int x = 0; x < strip_width(level_width(0, 0), s); x++) begin
+          packet_column = x >> 1;
+          word = cflow_mem[first_cflow + (s * level_height(0, 0) + y) * 16 + packet_column / 2];
+          u = 2.0 * real'($signed(word[32 * (packet_column % 2) +: 16])) / 32.0;
+          v = 2.0 * real'($signed(word[32 * (packet_column % 2) + 16 +: 16])) / 32.0;
+          start_error += $sqrt((u - true_u) ** 2 + (v - true_v) ** 2);
+          word = flow_got[flow_row_start(0, 0, s, y) + x / 2];
+          u = real'($signed(word[32 * (x % 2) +: 16])) / 32.0;
+          v = real'($signed(word[32 * (x % 2) + 16 +: 16])) / 32.0;
+          final_error += $sqrt((u - true_u) ** 2 + (v - true_v) ** 2);
+          pixels++;
+        end
+      end
+    end
+    if (pixels == 0 || first_flow < 0) begin
+      fail("no level-0 pixel to measure");
+      return;
+    end
+    start_error /= real'(pixels);
+    final_error /= real'(pixels);
+    note($sformatf("level 0, %0d pixels: mean distance to the true flow (%0.3f, %0.3f) %0.3f px at the start, %0.3f px after four iterations, at most %0.3f px allowed",
+                   pixels, true_u, true_v, start_error, final_error, bound));
+    if (start_error <= bound) fail($sformatf("the level-0 start flow is already within %0.3f px of the true flow", bound));
+    if (final_error > bound) begin
+      fail($sformatf("the level-0 flow ends %0.3f px from the true flow on average, more than %0.3f px", final_error, bound));
+    end
+  endtask
+
   // Watchdog
   real watchdog_ns = 1000000.0;
 
@@ -2051,6 +2153,17 @@ module ofe_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     for (int source = 0; source < 6; source++) random_state[source] = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101) ^ (32'(source) << 24) ^ 32'h1;
     note($sformatf("seed %0d, core_clk period %0.4f ns", seed, core_period));
+    // Hold the design's assertions off until the core reset has acted, because from a random start
+    // the reset synchronizer can show a reset on the first edge and none on the second, which arms
+    // them on random state
+    if (test_name == "power_up") begin
+      $assertoff;
+      power_up_offer = 1'b1;
+      pix_in_valid = 1'b1;
+      cflow_in_valid = 1'b1;
+      homog_in_valid = 1'b1;
+      flow_out_ready = 1'b1;
+    end
 
     // Assert both resets with an edge at the start and hold them for the minimum length
     #0.01;
@@ -2081,6 +2194,8 @@ module ofe_tb;
       "reach8": run_reach8();
       "core_states": run_core_states();
       "tall": run_tall(1);
+      "power_up": run_power_up();
+      "converge": run_converge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     ring_wait(4);

@@ -8,9 +8,12 @@ BENCH_DESIGN = $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 BENCH_RTL = $(or $(BENCH_DESIGN),$(shell cat rtl/files.f))
 BENCH_SOURCES = $(BENCH_RTL) $(sort $(wildcard tb/models/*.sv)) tb/cell_models.sv tb/ofe_tb.sv
 BENCH_LISTED = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
-BENCH_RUNS ?= $(or $(BENCH_LISTED),workload stalls edges clamp boundary offsets ring core_reset ring_reset resets reach core_states)
+BENCH_RUNS ?= $(or $(BENCH_LISTED),workload stalls edges clamp boundary offsets ring core_reset ring_reset resets reach core_states power_up converge)
 BENCH_PERIOD ?= 0.6734
 BENCH_SEEDS ?= 1 2
+
+# The power_up run starts from random flip-flop values, one draw for each of these seeds
+BENCH_START_SEEDS ?= $(shell seq 1 64)
 
 # The tools make include names the simulator's script
 -include tools/tools.mk
@@ -36,24 +39,30 @@ $(BENCH_DIR)/obj/bench: $(BENCH_SOURCES)
 bench: $(BENCH_DIR)/obj/bench
 	@passed=0; failed=0; strict=0; \
 	for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_DIR)/$$run.log; \
-	  echo "bench: run $$run"; \
-	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/obj/bench +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
-	  seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "%.1f", b - a }'); \
-	  grep '^FIGURE' $$log || true; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
-	  if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -qE '^%(Error|Fatal)|BENCH FAIL' $$log; then \
-	    passed=$$((passed + 1)); echo "bench: $$run PASS in $$seconds s"; \
-	  else \
-	    failed=$$((failed + 1)); \
-	    grep -m 3 'ERROR\|%Error\|%Fatal' $$log; \
-	    if grep -q "^ofe:bench:run/test=$$run " signoff/pending 2>/dev/null; then \
-	      echo "bench: $$run FAIL in $$seconds s (listed in signoff/pending)"; \
+	  starts=1; \
+	  if [ $$run = power_up ]; then starts="$(strip $(BENCH_START_SEEDS))"; fi; \
+	  for seed in $$starts; do \
+	    name=$$run; random=; \
+	    if [ $$run = power_up ]; then name=$$run.seed$$seed; random=+verilator+rand+reset+2; fi; \
+	    log=$(BENCH_DIR)/$$name.log; \
+	    echo "bench: run $$name"; \
+	    start=$$(date +%s.%N); \
+	    $(BENCH_DIR)/obj/bench $$random +verilator+seed+$$seed +test=$$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; code=$$?; \
+	    seconds=$$(awk -v a=$$start -v b=$$(date +%s.%N) 'BEGIN { printf "%.1f", b - a }'); \
+	    grep '^FIGURE' $$log || true; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); \
+	    if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -qE '^%(Error|Fatal)|BENCH FAIL' $$log; then \
+	      passed=$$((passed + 1)); echo "bench: $$name PASS in $$seconds s"; \
 	    else \
-	      strict=$$((strict + 1)); echo "bench: $$run FAIL in $$seconds s, see $$log"; \
+	      failed=$$((failed + 1)); \
+	      grep -m 3 'ERROR\|%Error\|%Fatal' $$log; \
+	      if grep -q "^ofe:bench:run/test=$$run " signoff/pending 2>/dev/null; then \
+	        echo "bench: $$name FAIL in $$seconds s (listed in signoff/pending)"; \
+	      else \
+	        strict=$$((strict + 1)); echo "bench: $$name FAIL in $$seconds s, see $$log"; \
+	      fi; \
 	    fi; \
-	  fi; \
+	  done; \
 	done; \
 	echo "bench: $$passed passed, $$failed failed"; \
 	test $$strict -eq 0
