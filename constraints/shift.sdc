@@ -19,9 +19,12 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# Derate the SRAM macros by 10 %, because their Liberty has a typical view only.
+# Derate the SRAM macros by 10 %, because their Liberty has a typical view only. Their setup and hold
+# requirements grow by 10 % too, and a hold check takes the early factor.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_*]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
