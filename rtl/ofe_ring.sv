@@ -380,8 +380,10 @@ module ofe_ring (
     end
   end
 
+  // Hold the word through a core reset, because the ring node may still be taking it. The first
+  // acknowledge after the reset loads a fresh word.
   always_ff @(posedge core_clk) begin
-    if (status_req_core && !status_ack) begin
+    if (status_req_core && !status_ack && !core_rst) begin
       status_hold <= {core_busy, stat_reach, stat_offset, stat_sat, stat_frames};
     end
   end

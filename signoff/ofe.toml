@@ -122,7 +122,7 @@ reason = "the asynchronous ring reset pin, released through its own two-stage sy
 scheme = "qualified"
 from = ["u_ring.status_hold"]
 to = ["u_ring.status_busy", "u_ring.status_frames", "u_ring.status_offset", "u_ring.status_reach", "u_ring.status_sat"]
-reason = "the status word is held in the core domain while the request stands and taken in the ring domain only once the synchronized acknowledge has arrived"
+reason = "the status word is loaded in the core domain only with the acknowledge, outside a core reset, and held while the request stands, so it is stable when the ring domain takes it once the synchronized acknowledge has arrived. A core reset lasts at least 40 ns, longer than the three ring_clk cycles in which the ring domain takes a word acknowledged before the reset, so the first load after the reset comes after that take."
 
 [[crossing]]
 scheme = "qualified"
@@ -133,7 +133,7 @@ reason = "the answer is held in the ring domain from its acknowledge until the r
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.copy_want"]
-reason = "set with the request and held until the request falls, so the ring domain reads it only while the synchronized request stands"
+reason = "set with the request and held until the request falls, so the ring domain reads it only while the synchronized request stands. A core reset sets it while a request from before the reset can still stand, so the ring domain may read it as it changes. That answer is harmless: it clears a pending start either way, as the core reset must, and the core ignores it, because the reset has cleared its request and it asks again only after the acknowledge has fallen."
 
 # Scan, stitched by the layout flow
 [[inserted]]
