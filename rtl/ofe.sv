@@ -223,16 +223,24 @@ module ofe #(
   logic unit_enable;
   logic writer_enable;
 
+  logic unit_open;
+  logic writer_open;
+
   always_ff @(posedge core_clk) begin
     unit_enable <= rst || core_busy;
     writer_enable <= rst || core_busy || flow_out_valid;
   end
 
-  ofe_clock_gate u_loader_gate (.clk(core_clk), .enable(unit_enable), .scan_en(scan_en), .gclk(loader_clk));
-  ofe_clock_gate u_seed_gate (.clk(core_clk), .enable(unit_enable), .scan_en(scan_en), .gclk(seed_clk));
-  ofe_clock_gate u_tensor_gate (.clk(core_clk), .enable(unit_enable), .scan_en(scan_en), .gclk(tensor_clk));
-  ofe_clock_gate u_rf_gate (.clk(core_clk), .enable(unit_enable), .scan_en(scan_en), .gclk(rf_clk));
-  ofe_clock_gate u_writer_gate (.clk(core_clk), .enable(writer_enable), .scan_en(scan_en), .gclk(writer_clk));
+  // Open the gates from the first edge of the synchronized reset, because the enable flip-flops have no
+  // reset and can start closed.
+  assign unit_open = unit_enable || rst;
+  assign writer_open = writer_enable || rst;
+
+  ofe_clock_gate u_loader_gate (.clk(core_clk), .enable(unit_open), .scan_en(scan_en), .gclk(loader_clk));
+  ofe_clock_gate u_seed_gate (.clk(core_clk), .enable(unit_open), .scan_en(scan_en), .gclk(seed_clk));
+  ofe_clock_gate u_tensor_gate (.clk(core_clk), .enable(unit_open), .scan_en(scan_en), .gclk(tensor_clk));
+  ofe_clock_gate u_rf_gate (.clk(core_clk), .enable(unit_open), .scan_en(scan_en), .gclk(rf_clk));
+  ofe_clock_gate u_writer_gate (.clk(core_clk), .enable(writer_open), .scan_en(scan_en), .gclk(writer_clk));
 
   // Strip loader
   logic [12:0]       passes_filled;
@@ -603,9 +611,10 @@ module ofe #(
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     logic lane_clk;
 
+    // Open the lane's gate during reset too, since its enable is reset only on the same edge.
     ofe_clock_gate u_gate (
       .clk     (core_clk),
-      .enable  (lane_enable[lane]),
+      .enable  (lane_enable[lane] || rst),
       .scan_en (scan_en),
       .gclk    (lane_clk)
     );
