@@ -81,8 +81,8 @@ Flow ``u``, ``v``         s16, 5 fraction bits, pixels of the level
 Gradients ``Ix``, ``Iy``  s11
 Tensor products           ``gxx``, ``gyy`` u15, ``gxy`` s15
 Tensor sums               ``Sxx``, ``Syy`` u19, ``Sxy`` s20
-Lane products             ``px``, ``py`` s12
-Lane sums                 ``bx``, ``by`` s17
+Lane products             ``px``, ``py`` s15
+Lane sums                 ``bx``, ``by`` s20
 Inverse tensor            three s18 mantissas and an s10 exponent, 64 bits a pixel
 Reciprocal                input and output u24 with 23 fraction bits
 ========================  ==============================================================
@@ -151,21 +151,20 @@ previous frame at clamped coordinates:
 #. ``top = P(ix, iy) (32 - fx) + P(ix + 1, iy) fx``, and ``bot`` likewise on row ``iy + 1``.
 #. ``w = rnd(top (32 - fy) + bot fy, 10)`` (u10).
 #. ``e = w - T(x, y)`` (s11).
-#. ``px = sat12(rnd(Ix e, 9))`` and ``py = sat12(rnd(Iy e, 9))``, both 0 when the sample is beyond
+#. ``px = sat15(rnd(Ix e, 6))`` and ``py = sat15(rnd(Iy e, 6))``, both 0 when the sample is beyond
    the reach.
 #. ``bx`` and ``by`` sum ``px`` and ``py`` over the 5 x 5 window centred on the pixel, counting
    only pixels inside the strip and the frame.
 #. With the pixel's inverse tensor: ``cu = i00 bx + i01 by`` and ``cv = i01 bx + i11 by``.
-#. ``u' = sat16(u + rnd(-cu, E - 8))`` and ``v' = sat16(v + rnd(-cv, E - 8))``. An update in which
+#. ``u' = sat16(u + rnd(-cu, E - 5))`` and ``v' = sat16(v + rnd(-cv, E - 5))``. An update in which
    either saturates adds one to ``SAT_COUNT``.
 
 The gradients are central differences, twice the pixel gradient ``g``. The tensor sums are
-``(2g)^2`` scaled by ``2^-6`` and the lane sums ``2g e`` scaled by ``2^-9``, so the full
-Gauss-Newton step ``-A^-1 b`` in pixels with 5 fraction bits would be ``-2^9`` times the stored
-inverse times ``(bx, by)``. The block takes half of it, with the shift ``E - 8`` (a right shift of up
-to 45 or a left shift of up to 10), because all pixels of an iteration move at once from neighbours'
-old flows: on the model's test frames the full step overshoots and leaves the level-0 flow three times
-further from the true motion than the half step. ``LAMBDA`` is in units of the stored sums.
+``(2g)^2`` scaled by ``2^-6`` and the lane sums ``2g e`` scaled by ``2^-6`` too, so the full
+Gauss-Newton step ``-A^-1 b`` in pixels with 5 fraction bits would be ``-2^6`` times the stored
+inverse times ``(bx, by)``. The block takes half of it, with the shift ``E - 5`` (a right shift of up
+to 48 or a left shift of up to 7), to damp the update, because all pixels of an iteration move at
+once from neighbours' old flows. ``LAMBDA`` is in units of the stored sums.
 
 The final flow of a level is its iteration 4 value.
 
@@ -261,15 +260,15 @@ Cycle  Stage
 3-5    register-file read: bank decode, two mux stages, quad register
 6-7    bilinear weights, two interpolation steps, rounding
 8      residual against the template value
-9-10   products with ``Ix`` and ``Iy``, narrowed to 12 bits
+9-10   products with ``Ix`` and ``Iy``, narrowed to 15 bits
 11-12  vertical and horizontal 5 x 5 sums from the lane's line buffers
 13-15  inverse-tensor multiply (tensor read issued at 12)
 16     update: old flow (read issued at 14) plus the step, rounded and saturated
 17     flow SRAM write
 =====  ================================================================
 
-Each lane keeps four rows of products (64 pixels, 24 bits) for every iteration it serves, in shift
-registers: 24,576 flip-flops at either lane count. In the four-lane build lanes 2 and 3 take their
+Each lane keeps four rows of products (64 pixels, 30 bits) for every iteration it serves, in shift
+registers: 30,720 flip-flops at either lane count. In the four-lane build lanes 2 and 3 take their
 SRAM slots two cycles after lanes 0 and 1, and their pipelines run two cycles later. Only control and valid flip-flops are reset. Line
 buffers, the register file and datapath registers are not, because a synchronous reset costs a gate at
 every D input on ASAP7.

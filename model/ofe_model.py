@@ -304,8 +304,8 @@ def lane_products(band, strip, x, y, u, v, t, gx, gy, offset, reach):
     warped = clamp(rnd(top * (32 - fy) + bottom * fy, 10), 0, 1023)
 
     error = warped - t
-    px = saturate(rnd(gx * error, 9), 12)
-    py = saturate(rnd(gy * error, 9), 12)
+    px = saturate(rnd(gx * error, 6), 15)
+    py = saturate(rnd(gy * error, 6), 15)
     return px, py, False
 
 
@@ -313,8 +313,8 @@ def update_flow(u, v, inverse, bx, by):
     i00, i01, i11, exponent = inverse
     cu = i00 * bx + i01 * by
     cv = i01 * bx + i11 * by
-    u_sum = u + rnd(-cu, exponent - 8)
-    v_sum = v + rnd(-cv, exponent - 8)
+    u_sum = u + rnd(-cu, exponent - 5)
+    v_sum = v + rnd(-cv, exponent - 5)
     u_new, v_new = saturate(u_sum, 16), saturate(v_sum, 16)
     return u_new, v_new, u_new != u_sum or v_new != v_sum
 

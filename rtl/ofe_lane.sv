@@ -281,17 +281,17 @@ module ofe_lane #(
   logic signed [10:0] gradient_y;
   logic signed [20:0] product_x_full;
   logic signed [20:0] product_y_full;
-  logic        [23:0] product;
+  logic        [29:0] product;
 
-  function automatic logic [11:0] narrow_product(input logic signed [20:0] value);
+  function automatic logic [14:0] narrow_product(input logic signed [20:0] value);
     logic signed [21:0] rounded;
-    rounded = $signed(22'(value) + 22'd255 + 22'(!value[20])) >>> 9;
-    if (rounded > 22'sd2047) begin
-      return 12'h7ff;
-    end else if (rounded < -22'sd2048) begin
-      return 12'h800;
+    rounded = $signed(22'(value) + 22'd31 + 22'(!value[20])) >>> 6;
+    if (rounded > 22'sd16383) begin
+      return 15'h3fff;
+    end else if (rounded < -22'sd16384) begin
+      return 15'h4000;
     end else begin
-      return rounded[11:0];
+      return rounded[14:0];
     end
   endfunction
 
@@ -309,12 +309,12 @@ module ofe_lane #(
   end
 
   // Product rows, one shift per product slot
-  logic [23:0] tap [SETS][1:4];
+  logic [29:0] tap [SETS][1:4];
 
   for (genvar set = 0; set < SETS; set++) begin : line_buffers
     logic        shift_enable;
     logic        line_clock;
-    logic [23:0] line [TAP_SPACING * 4];
+    logic [29:0] line [TAP_SPACING * 4];
 
     assign shift_enable = valid[9] && !column[9][6] && (SETS == 1 || iteration[9] == 1'(set));
 
@@ -341,11 +341,11 @@ module ofe_lane #(
   end
 
   // Vertical 5-sum, zero outside the strip and the frame
-  logic        [23:0] row_product [1:4];
-  logic signed [14:0] vertical_x_sum;
-  logic signed [14:0] vertical_y_sum;
-  logic signed [14:0] vertical_x;
-  logic signed [14:0] vertical_y;
+  logic        [29:0] row_product [1:4];
+  logic signed [17:0] vertical_x_sum;
+  logic signed [17:0] vertical_y_sum;
+  logic signed [17:0] vertical_x;
+  logic signed [17:0] vertical_y;
 
   always_comb begin
     for (int row = 1; row <= 4; row++) begin
@@ -355,11 +355,11 @@ module ofe_lane #(
         row_product[row] = '0;
       end
     end
-    vertical_x_sum = 15'($signed(product[11:0]));
-    vertical_y_sum = 15'($signed(product[23:12]));
+    vertical_x_sum = 18'($signed(product[14:0]));
+    vertical_y_sum = 18'($signed(product[29:15]));
     for (int row = 1; row <= 4; row++) begin
-      vertical_x_sum = vertical_x_sum + 15'($signed(row_product[row][11:0]));
-      vertical_y_sum = vertical_y_sum + 15'($signed(row_product[row][23:12]));
+      vertical_x_sum = vertical_x_sum + 18'($signed(row_product[row][14:0]));
+      vertical_y_sum = vertical_y_sum + 18'($signed(row_product[row][29:15]));
     end
   end
 
@@ -375,14 +375,14 @@ module ofe_lane #(
 
   // Horizontal 5-sum over columns x-4..x of the update's own pass
   logic         [4:0] window_use;
-  logic signed [14:0] history_x [SETS][1:4];
-  logic signed [14:0] history_y [SETS][1:4];
-  logic signed [14:0] window_x [0:4];
-  logic signed [14:0] window_y [0:4];
-  logic signed [16:0] sum_x;
-  logic signed [16:0] sum_y;
-  logic signed [16:0] negative_x;
-  logic signed [16:0] negative_y;
+  logic signed [17:0] history_x [SETS][1:4];
+  logic signed [17:0] history_y [SETS][1:4];
+  logic signed [17:0] window_x [0:4];
+  logic signed [17:0] window_y [0:4];
+  logic signed [19:0] sum_x;
+  logic signed [19:0] sum_y;
+  logic signed [19:0] negative_x;
+  logic signed [19:0] negative_y;
 
   // Slots 0 and 1 have no update of their own pass. With two lanes they complete columns 62 and 63 of
   // the pass before, from its columns 60 to 63.
@@ -409,8 +409,8 @@ module ofe_lane #(
         window_y[offset] = '0;
       end
     end
-    sum_x = 17'(window_x[0]) + 17'(window_x[1]) + 17'(window_x[2]) + 17'(window_x[3]) + 17'(window_x[4]);
-    sum_y = 17'(window_y[0]) + 17'(window_y[1]) + 17'(window_y[2]) + 17'(window_y[3]) + 17'(window_y[4]);
+    sum_x = 20'(window_x[0]) + 20'(window_x[1]) + 20'(window_x[2]) + 20'(window_x[3]) + 20'(window_x[4]);
+    sum_y = 20'(window_y[0]) + 20'(window_y[1]) + 20'(window_y[2]) + 20'(window_y[3]) + 20'(window_y[4]);
   end
 
   for (genvar set = 0; set < SETS; set++) begin : histories
@@ -445,49 +445,44 @@ module ofe_lane #(
     exponent <= tens_in[63:54];
   end
 
-  // Inverse-tensor multiply, split at bit 9 of the sums
-  logic signed  [9:0] low_x;
-  logic signed  [9:0] low_y;
-  logic signed  [7:0] high_x;
-  logic signed  [7:0] high_y;
+  // Inverse-tensor multiply, split at bit 10 of the sums
+  // The four products are registered apart and summed in the step stage, which keeps the multiply
+  // stage to one 18 x 10 product.
+  logic signed [10:0] low_x;
+  logic signed [10:0] low_y;
+  logic signed  [9:0] high_x;
+  logic signed  [9:0] high_y;
   logic signed [27:0] low_00;
   logic signed [27:0] low_01_x;
   logic signed [27:0] low_01_y;
   logic signed [27:0] low_11;
-  logic signed [25:0] high_00;
-  logic signed [25:0] high_01_x;
-  logic signed [25:0] high_01_y;
-  logic signed [25:0] high_11;
-  logic signed [27:0] low_u;
-  logic signed [27:0] low_v;
-  logic signed [25:0] high_u;
-  logic signed [25:0] high_v;
+  logic signed [27:0] high_00;
+  logic signed [27:0] high_01_x;
+  logic signed [27:0] high_01_y;
+  logic signed [27:0] high_11;
 
-  assign low_x = $signed({1'b0, negative_x[8:0]});
-  assign low_y = $signed({1'b0, negative_y[8:0]});
-  assign high_x = negative_x[16:9];
-  assign high_y = negative_y[16:9];
-  assign low_00 = inverse_00 * low_x;
-  assign low_01_x = inverse_01 * low_x;
-  assign low_01_y = inverse_01 * low_y;
-  assign low_11 = inverse_11 * low_y;
-  assign high_00 = inverse_00 * high_x;
-  assign high_01_x = inverse_01 * high_x;
-  assign high_01_y = inverse_01 * high_y;
-  assign high_11 = inverse_11 * high_y;
+  assign low_x = $signed({1'b0, negative_x[9:0]});
+  assign low_y = $signed({1'b0, negative_y[9:0]});
+  assign high_x = negative_x[19:10];
+  assign high_y = negative_y[19:10];
 
   always_ff @(posedge clk) begin
-    low_u <= low_00 + low_01_y;
-    high_u <= high_00 + high_01_y;
-    low_v <= low_01_x + low_11;
-    high_v <= high_01_x + high_11;
+    low_00 <= inverse_00 * low_x;
+    low_01_x <= inverse_01 * low_x;
+    low_01_y <= inverse_01 * low_y;
+    low_11 <= inverse_11 * low_y;
+    high_00 <= inverse_00 * high_x;
+    high_01_x <= inverse_01 * high_x;
+    high_01_y <= inverse_01 * high_y;
+    high_11 <= inverse_11 * high_y;
   end
 
-  // Rounding shift E - 8, taken as -10..35 and offset by 10
-  // E is -2 to 53, and beyond a right shift of 35 every step rounds to zero because |c| < 2^34.
-  localparam int STEP_SHIFT = 8;
+  // Rounding shift E - 5, taken as -10..38 and offset by 10
+  // E is -2 to 53, and beyond a right shift of 38 every step rounds to zero because |c| < 2^37.
+  localparam int STEP_SHIFT = 5;
   localparam int LEFT_LIMIT = 10;
-  localparam int RIGHT_LIMIT = 35;
+  localparam int RIGHT_LIMIT = 38;
+  localparam int STEP_BITS = 40;
   localparam int OVERFLOW_LOW = 17 - LEFT_LIMIT;
 
   logic [5:0] shift [12:13];
@@ -504,9 +499,9 @@ module ofe_lane #(
   end
 
   // Step plus rounding constant
-  logic        [34:0] half;
-  logic signed [36:0] step_u;
-  logic signed [36:0] step_v;
+  logic [RIGHT_LIMIT - 1:0] half;
+  logic signed [STEP_BITS - 1:0] step_u;
+  logic signed [STEP_BITS - 1:0] step_v;
   logic signed [15:0] old_u;
   logic signed [15:0] old_v;
 
@@ -518,8 +513,10 @@ module ofe_lane #(
   end
 
   always_ff @(posedge clk) begin
-    step_u <= 37'(low_u) + 37'(high_u) * 37'sd512 + 37'(half);
-    step_v <= 37'(low_v) + 37'(high_v) * 37'sd512 + 37'(half);
+    step_u <= STEP_BITS'(low_00) + STEP_BITS'(low_01_y) + (STEP_BITS'(high_00) + STEP_BITS'(high_01_y)) * STEP_BITS'(1024)
+              + STEP_BITS'(half);
+    step_v <= STEP_BITS'(low_01_x) + STEP_BITS'(low_11) + (STEP_BITS'(high_01_x) + STEP_BITS'(high_11)) * STEP_BITS'(1024)
+              + STEP_BITS'(half);
     old_u <= old_flow_in[15:0];
     old_v <= old_flow_in[31:16];
   end
@@ -527,8 +524,8 @@ module ofe_lane #(
   // Shift, overflow and tie detection
   // A tie below zero rounds away from zero, so one is taken off a step that rounded up to zero or
   // below it (step + half is then a multiple of 2^s and not positive).
-  logic        [35:OVERFLOW_LOW] overflow_mask;
-  logic        [34:0] tie_mask;
+  logic [STEP_BITS - 2:OVERFLOW_LOW] overflow_mask;
+  logic [RIGHT_LIMIT - 1:0] tie_mask;
   logic               tie_enable;
   logic        [17:0] quotient_u;
   logic        [17:0] quotient_v;
@@ -542,37 +539,39 @@ module ofe_lane #(
   logic signed [16:0] old_v_less;
 
   always_comb begin
-    for (int position = OVERFLOW_LOW; position <= 35; position++) begin
+    for (int position = OVERFLOW_LOW; position <= STEP_BITS - 2; position++) begin
       overflow_mask[position] = 32'(position) >= 32'(shift[13]) + 32'(OVERFLOW_LOW);
     end
-    for (int position = 0; position <= 34; position++) begin
+    for (int position = 0; position < RIGHT_LIMIT; position++) begin
       tie_mask[position] = 32'(position) + 32'(LEFT_LIMIT) < 32'(shift[13]);
     end
     tie_enable = shift[13] > 6'(LEFT_LIMIT);
   end
 
-  function automatic logic [17:0] shifted(input logic signed [36:0] value, input logic [5:0] amount);
-    logic signed [36 + LEFT_LIMIT:0] scaled;
+  function automatic logic [17:0] shifted(input logic signed [STEP_BITS - 1:0] value, input logic [5:0] amount);
+    logic signed [STEP_BITS - 1 + LEFT_LIMIT:0] scaled;
     scaled = {value, LEFT_LIMIT'(0)};
     scaled = scaled >>> amount;
     return scaled[17:0];
   endfunction
 
-  function automatic logic beyond(input logic [36:OVERFLOW_LOW] upper, input logic [35:OVERFLOW_LOW] mask);
-    return |((upper[35:OVERFLOW_LOW] ^ {(36 - OVERFLOW_LOW){upper[36]}}) & mask);
+  function automatic logic beyond(input logic [STEP_BITS - 1:OVERFLOW_LOW] upper,
+                                  input logic [STEP_BITS - 2:OVERFLOW_LOW] mask);
+    return |((upper[STEP_BITS - 2:OVERFLOW_LOW] ^ {(STEP_BITS - 1 - OVERFLOW_LOW){upper[STEP_BITS - 1]}}) & mask);
   endfunction
 
-  function automatic logic rounds_up(input logic signed [36:0] value, input logic [34:0] mask, input logic enable);
-    return !enable || (|(value[34:0] & mask)) || (!value[36] && (|value));
+  function automatic logic rounds_up(input logic signed [STEP_BITS - 1:0] value, input logic [RIGHT_LIMIT - 1:0] mask,
+                                     input logic enable);
+    return !enable || (|(value[RIGHT_LIMIT - 1:0] & mask)) || (!value[STEP_BITS - 1] && (|value));
   endfunction
 
   always_ff @(posedge clk) begin
     quotient_u <= shifted(step_u, shift[13]);
     quotient_v <= shifted(step_v, shift[13]);
-    overflow_u <= beyond(step_u[36:OVERFLOW_LOW], overflow_mask);
-    overflow_v <= beyond(step_v[36:OVERFLOW_LOW], overflow_mask);
-    negative_u <= step_u[36];
-    negative_v <= step_v[36];
+    overflow_u <= beyond(step_u[STEP_BITS - 1:OVERFLOW_LOW], overflow_mask);
+    overflow_v <= beyond(step_v[STEP_BITS - 1:OVERFLOW_LOW], overflow_mask);
+    negative_u <= step_u[STEP_BITS - 1];
+    negative_v <= step_v[STEP_BITS - 1];
     keep_u <= rounds_up(step_u, tie_mask, tie_enable);
     keep_v <= rounds_up(step_v, tie_mask, tie_enable);
     old_u_less <= 17'(old_u) - 17'sd1;
