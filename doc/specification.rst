@@ -172,9 +172,9 @@ The final flow of a level is its iteration 4 value.
 Throughput and latency
 ----------------------
 
-A pass takes ``P = max(65 + 2r, 66)`` cycles with four lanes: the register file is filled with
-columns ``-r`` to ``64 + r`` of the pass's window, one per cycle, and the lanes take 64 pixels and two
-columns of update drain. The reach ``r`` is the ``REACH`` register, with 15 taken as 14: a pixel needs
+A pass takes ``P = max(65 + 2r, 66)`` cycles with four lanes, and at ``r = 0`` up to 67 when the
+tensor unit's row is a cycle late. The register file is filled with columns ``-r`` to ``64 + r`` of
+the pass's window, one per cycle, and the lanes take 64 pixels and two columns of update drain. The reach ``r`` is the ``REACH`` register, with 15 taken as 14: a pixel needs
 ``2r + 2`` columns at once, and the 32-column file, written one column per cycle and read one cycle after
 the write, can hold them for a read only up to ``r = 14``.
 With two lanes a pass has 128 pixel slots, two for each column, and four drain slots for the last
