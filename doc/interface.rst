@@ -147,26 +147,26 @@ Registers
 
 All registers are 16 bits wide. Fields not listed read 0.
 
-=======  ====================  ======  =======  ==================================================
-Address  Name                  Access  Reset    Content
-=======  ====================  ======  =======  ==================================================
-0x00     ``CTRL``              W       0        bit 0 ``START``: writing 1 requests a frame
-0x01     ``STATUS``            R       0        bit 0 busy, bit 1 start pending (see below)
-0x02     ``FRAME_WIDTH``       RW      3840     level-0 width, a multiple of 16, 128 to 4096
-0x03     ``FRAME_HEIGHT``      RW      2160     level-0 height, a multiple of 8, 16 to 2304
-0x04     ``LAMBDA``            RW      64       regularizer, unsigned
-0x05     ``REACH``             RW      2        bits 3:0, horizontal reach ``r``; 15 acts as 14
-0x08     ``BAND_ORIGIN_3``     RW      0        bits 7:0 ``OX[3]``, bits 15:8 ``OY[3]``, signed
-0x09     ``BAND_ORIGIN_2``     RW      0        as above, level 2
-0x0A     ``BAND_ORIGIN_1``     RW      0        as above, level 1
-0x0B     ``BAND_ORIGIN_0``     RW      0        as above, level 0
-0x10     ``REACH_COUNT``       R       0        samples beyond the reach in the last frame
-0x11     ``OFFSET_COUNT``      R       0        passes whose window offset was clamped
-0x12     ``SAT_COUNT``         R       0        updates that saturated ``u`` or ``v``
-0x13     ``FRAME_COUNT``       R       0        frames completed since the core reset
-0x1E     ``CONFIG``            R       4        bits 3:0 ``LANES``, the build's number of solver lanes
-0x1F     ``ID``                R       0x0FE1   block identifier
-=======  ====================  ======  =======  ==================================================
+=======  ====================  ======  =========  ==================================================
+Address  Name                  Access  Reset      Content
+=======  ====================  ======  =========  ==================================================
+0x00     ``CTRL``              W       0          bit 0 ``START``: writing 1 requests a frame
+0x01     ``STATUS``            R       0          bit 0 busy, bit 1 start pending (see below)
+0x02     ``FRAME_WIDTH``       RW      3840       level-0 width, a multiple of 16, 128 to 4096
+0x03     ``FRAME_HEIGHT``      RW      2160       level-0 height, a multiple of 8, 16 to 2304
+0x04     ``LAMBDA``            RW      64         regularizer, unsigned
+0x05     ``REACH``             RW      2          bits 3:0, horizontal reach ``r``; 15 acts as 14
+0x08     ``BAND_ORIGIN_3``     RW      0          bits 7:0 ``OX[3]``, bits 15:8 ``OY[3]``, signed
+0x09     ``BAND_ORIGIN_2``     RW      0          as above, level 2
+0x0A     ``BAND_ORIGIN_1``     RW      0          as above, level 1
+0x0B     ``BAND_ORIGIN_0``     RW      0          as above, level 0
+0x10     ``REACH_COUNT``       R       0          samples beyond the reach in the last frame
+0x11     ``OFFSET_COUNT``      R       0          passes whose window offset was clamped
+0x12     ``SAT_COUNT``         R       0          updates that saturated ``u`` or ``v``
+0x13     ``FRAME_COUNT``       R       0          frames completed since the core reset
+0x1E     ``CONFIG``            R       ``LANES``  bits 3:0 ``LANES``, the build's number of solver lanes (2 in the delivered block)
+0x1F     ``ID``                R       0x0FE1     block identifier
+=======  ====================  ======  =========  ==================================================
 
 The three event counters give the last completed frame: the core counts during a frame, stopping at
 0xFFFF, and the counts replace the registers' values when the frame completes. ``FRAME_COUNT`` wraps.
