@@ -150,7 +150,7 @@ All registers are 16 bits wide. Fields not listed read 0.
 =======  ====================  ======  =========  ==================================================
 Address  Name                  Access  Reset      Content
 =======  ====================  ======  =========  ==================================================
-0x00     ``CTRL``              W       0          bit 0 ``START``: writing 1 requests a frame
+0x00     ``CTRL``              W       0          bit 0 ``START``: writing 1 requests a frame, reads 0
 0x01     ``STATUS``            R       0          bit 0 busy, bit 1 start pending (see below)
 0x02     ``FRAME_WIDTH``       RW      3840       level-0 width, a multiple of 16, 128 to 4096
 0x03     ``FRAME_HEIGHT``      RW      2160       level-0 height, a multiple of 8, 16 to 2304
