@@ -82,11 +82,12 @@ handshakes between the domains.
 =========================  =========================================================================
 Reset                      Effect at the ports
 =========================  =========================================================================
-``core_rst_n`` alone       From the third ``core_clk`` edge after the pin falls until the first edge
-                           after the synchronized reset ends, every ready and ``flow_out_valid`` are
-                           low. The frame in progress is abandoned and a pending start is
-                           cancelled. The ring keeps working, and its reads return the values
-                           written before the reset.
+``core_rst_n`` alone       Every ready and ``flow_out_valid`` are low after the third ``core_clk``
+                           edge that follows the fall of the pin and up to the first edge after the
+                           synchronized reset ends, so no beat transfers from the fourth edge. The
+                           frame in progress is abandoned, with the beats that transfer on the first
+                           three edges, and a pending start is cancelled. The ring keeps working,
+                           and its reads return the values written before the reset.
 ``ring_rst_n`` alone       From the third ``ring_clk`` edge after the pin falls until two
                            ``ring_clk`` edges after the synchronized reset ends, ``ring_out_valid``
                            is low and nothing on the ring input is taken. Every register returns to

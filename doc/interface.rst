@@ -53,10 +53,10 @@ Streams
 
 Every stream is valid/ready. A beat transfers on a rising edge of ``core_clk`` on which both valid and
 ready are high. The sender must hold data stable while valid is high and ready is low, and must not
-drop valid before the transfer. Ready may rise and fall at any time. From the third ``core_clk`` edge after
-``core_rst_n`` falls until the first edge after the synchronized reset ends, every ready and
-``flow_out_valid`` are low, so no beat transfers. Beats that transfer in the first two edges belong to
-the abandoned frame.
+drop valid before the transfer. Ready may rise and fall at any time. When ``core_rst_n`` falls, every
+ready and ``flow_out_valid`` are low after the third ``core_clk`` edge and up to the first edge after
+the synchronized reset ends, so no beat transfers from the fourth edge. Beats that transfer on the
+first three edges belong to the abandoned frame.
 
 A frame is processed level by level, coarsest first (level 3, 2, 1, 0), and each level in strips 64
 pixels wide, west to east. Level ``n`` has width ``Wn = FRAME_WIDTH >> n`` and height
