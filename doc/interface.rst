@@ -191,8 +191,11 @@ The registers live in the ``ring_clk`` domain. The core works from its own copy 
 - Start pending reads 1 from the ``START`` write until a status transfer shows that the core has
   taken that frame, so a poll that sees busy 0 and start pending 0 knows that the frame has completed.
 
-The status registers 0x01 and 0x10 to 0x13 are copied from the core to the ``ring_clk`` domain by the
-same kind of transfer, continuously, so a read returns values at most 24 ``ring_clk`` cycles old.
+A frame completes when its last beat has transferred on every stream, including the trailing
+pixel-in pairs that no pass needs. The core's busy and counters change at most 208 ``core_clk``
+cycles after the last of these beats. The status registers 0x01 and 0x10 to 0x13 are copied from the
+core to the ``ring_clk`` domain by the same kind of transfer, continuously, so a read returns values
+at most 24 ``ring_clk`` cycles old.
 
 Resets
 ------
