@@ -168,6 +168,13 @@ once from neighbours' old flows. ``LAMBDA`` is in units of the stored sums.
 
 The final flow of a level is its iteration 4 value.
 
+Take a 128 x 16 frame with ``LAMBDA`` 64, ``REACH`` 4 and band origins 0, whose previous frame is
+``P(x, y) = round(512 + 80 sin(0.1 x + 1) + 80 sin(0.08 y + 2))`` and whose current frame is the same
+function at ``(x + 1.5, y - 1)``. Start level 0 from a coarser flow of ``(40, -32)`` at every pixel,
+so that it starts at ``(2.5, -2)`` pixels, 1.41 pixels from the true motion. The mean distance of the level-0 flow to the true motion is
+then 1.22, 1.08, 0.99 and 0.93 pixels after the four iterations. The bench's ``converge`` run
+requires at most 1.2 pixels.
+
 Throughput and latency
 ----------------------
 
@@ -277,12 +284,12 @@ Size
 ~~~~
 
 The block is built with two lanes (``LANES = 2``). The planned size of about 80,000 cells does not
-hold for this structure, and this page corrects it. Synthesis of the RTL gives 119,081 cells with two
-lanes and 137,138 with four (54,595 and 56,464 registers). Most of it is registers that the function
-needs: the product line buffers (24,576 flip-flops), the 5,120 flip-flops of the register file, and
+hold for this structure, and this page corrects it. Synthesis of the RTL gives 126,851 cells with two
+lanes and 144,533 with four (61,108 and 63,535 registers). Most of it is registers that the function
+needs: the product line buffers (30,720 flip-flops), the 5,120 flip-flops of the register file, and
 the pipelines of the tensor unit and the lanes, all of them scan flip-flops. Two lanes is the count
 nearest the planned size. After the clock trees, hold repair and fill the routed block holds about
-140,000 cells.
+156,000 cells.
 
 RTL freeze
 ~~~~~~~~~~
@@ -302,8 +309,15 @@ drain slots of the Throughput and latency section close it at every ``REACH``. T
 a full rebuild with the same outline, for the same reasons, together with four findings of an RTL
 review (defined reads at array ends, the lanes' row mask declared from bit 0, assertions held off
 until their reset has acted, and the fill scheduler's late-read bypass built for four lanes only) and
-the planned ``scan_en`` tree. The RTL is frozen again at that change. A later change to the RTL is
-made as an ECO on the routed database.
+the planned ``scan_en`` tree. The RTL was frozen again at that change, and release 1.0 was handed off
+from it.
+
+Release 1.1 widens the lane products to 15 bits (Lane section), opens the unit and lane clock gates
+while the synchronized reset is high, and holds the status word through a core reset. The wider
+products add 6,144 line-buffer flip-flops and wider sums, more than an ECO can place in the routed
+core, so release 1.1 is a full rebuild with the same outline, macro placement and pin order, and its
+abstract keeps the outline and pins of release 1.0. A later change to the RTL is made as an ECO on
+the routed database where it fits in the placed core.
 
 The block is flat, so its timing needs no flat analysis across a hierarchy.
 
