@@ -53,10 +53,10 @@ Streams
 
 Every stream is valid/ready. A beat transfers on a rising edge of ``core_clk`` on which both valid and
 ready are high. The sender must hold data stable while valid is high and ready is low, and must not
-drop valid before the transfer. Ready may rise and fall at any time. From the third ``core_clk`` edge after
-``core_rst_n`` falls until the first edge after the synchronized reset ends, every ready and
-``flow_out_valid`` are low, so no beat transfers. Beats that transfer in the first two edges belong to
-the abandoned frame.
+drop valid before the transfer. Ready may rise and fall at any time. When ``core_rst_n`` falls, every
+ready and ``flow_out_valid`` are low after the third ``core_clk`` edge and up to the first edge after
+the synchronized reset ends, so no beat transfers from the fourth edge. Beats that transfer on the
+first three edges belong to the abandoned frame.
 
 A frame is processed level by level, coarsest first (level 3, 2, 1, 0), and each level in strips 64
 pixels wide, west to east. Level ``n`` has width ``Wn = FRAME_WIDTH >> n`` and height
@@ -147,26 +147,26 @@ Registers
 
 All registers are 16 bits wide. Fields not listed read 0.
 
-=======  ====================  ======  =======  ==================================================
-Address  Name                  Access  Reset    Content
-=======  ====================  ======  =======  ==================================================
-0x00     ``CTRL``              W       0        bit 0 ``START``: writing 1 requests a frame
-0x01     ``STATUS``            R       0        bit 0 busy, bit 1 start pending (see below)
-0x02     ``FRAME_WIDTH``       RW      3840     level-0 width, a multiple of 16, 128 to 4096
-0x03     ``FRAME_HEIGHT``      RW      2160     level-0 height, a multiple of 8, 16 to 2304
-0x04     ``LAMBDA``            RW      64       regularizer, unsigned
-0x05     ``REACH``             RW      2        bits 3:0, horizontal reach ``r``; 15 acts as 14
-0x08     ``BAND_ORIGIN_3``     RW      0        bits 7:0 ``OX[3]``, bits 15:8 ``OY[3]``, signed
-0x09     ``BAND_ORIGIN_2``     RW      0        as above, level 2
-0x0A     ``BAND_ORIGIN_1``     RW      0        as above, level 1
-0x0B     ``BAND_ORIGIN_0``     RW      0        as above, level 0
-0x10     ``REACH_COUNT``       R       0        samples beyond the reach in the last frame
-0x11     ``OFFSET_COUNT``      R       0        passes whose window offset was clamped
-0x12     ``SAT_COUNT``         R       0        updates that saturated ``u`` or ``v``
-0x13     ``FRAME_COUNT``       R       0        frames completed since the core reset
-0x1E     ``CONFIG``            R       4        bits 3:0 ``LANES``, the build's number of solver lanes
-0x1F     ``ID``                R       0x0FE1   block identifier
-=======  ====================  ======  =======  ==================================================
+=======  ====================  ======  =========  ==================================================
+Address  Name                  Access  Reset      Content
+=======  ====================  ======  =========  ==================================================
+0x00     ``CTRL``              W       0          bit 0 ``START``: writing 1 requests a frame, reads 0
+0x01     ``STATUS``            R       0          bit 0 busy, bit 1 start pending (see below)
+0x02     ``FRAME_WIDTH``       RW      3840       level-0 width, a multiple of 16, 128 to 4096
+0x03     ``FRAME_HEIGHT``      RW      2160       level-0 height, a multiple of 8, 16 to 2304
+0x04     ``LAMBDA``            RW      64         regularizer, unsigned
+0x05     ``REACH``             RW      2          bits 3:0, horizontal reach ``r``; 15 acts as 14
+0x08     ``BAND_ORIGIN_3``     RW      0          bits 7:0 ``OX[3]``, bits 15:8 ``OY[3]``, signed
+0x09     ``BAND_ORIGIN_2``     RW      0          as above, level 2
+0x0A     ``BAND_ORIGIN_1``     RW      0          as above, level 1
+0x0B     ``BAND_ORIGIN_0``     RW      0          as above, level 0
+0x10     ``REACH_COUNT``       R       0          samples beyond the reach in the last frame
+0x11     ``OFFSET_COUNT``      R       0          passes whose window offset was clamped
+0x12     ``SAT_COUNT``         R       0          updates that saturated ``u`` or ``v``
+0x13     ``FRAME_COUNT``       R       0          frames completed since the core reset
+0x1E     ``CONFIG``            R       ``LANES``  bits 3:0 ``LANES``, the build's number of solver lanes (2 in the delivered block)
+0x1F     ``ID``                R       0x0FE1     block identifier
+=======  ====================  ======  =========  ==================================================
 
 The three event counters give the last completed frame: the core counts during a frame, stopping at
 0xFFFF, and the counts replace the registers' values when the frame completes. ``FRAME_COUNT`` wraps.
@@ -191,8 +191,11 @@ The registers live in the ``ring_clk`` domain. The core works from its own copy 
 - Start pending reads 1 from the ``START`` write until a status transfer shows that the core has
   taken that frame, so a poll that sees busy 0 and start pending 0 knows that the frame has completed.
 
-The status registers 0x01 and 0x10 to 0x13 are copied from the core to the ``ring_clk`` domain by the
-same kind of transfer, continuously, so a read returns values at most 24 ``ring_clk`` cycles old.
+A frame completes when its last beat has transferred on every stream, including the trailing
+pixel-in pairs that no pass needs. The core's busy and counters change at most 208 ``core_clk``
+cycles after the last of these beats. The status registers 0x01 and 0x10 to 0x13 are copied from the
+core to the ``ring_clk`` domain by the same kind of transfer, continuously, so a read returns values
+at most 24 ``ring_clk`` cycles old.
 
 Resets
 ------

@@ -81,8 +81,8 @@ Flow ``u``, ``v``         s16, 5 fraction bits, pixels of the level
 Gradients ``Ix``, ``Iy``  s11
 Tensor products           ``gxx``, ``gyy`` u15, ``gxy`` s15
 Tensor sums               ``Sxx``, ``Syy`` u19, ``Sxy`` s20
-Lane products             ``px``, ``py`` s12
-Lane sums                 ``bx``, ``by`` s17
+Lane products             ``px``, ``py`` s15
+Lane sums                 ``bx``, ``by`` s20
 Inverse tensor            three s18 mantissas and an s10 exponent, 64 bits a pixel
 Reciprocal                input and output u24 with 23 fraction bits
 ========================  ==============================================================
@@ -151,30 +151,36 @@ previous frame at clamped coordinates:
 #. ``top = P(ix, iy) (32 - fx) + P(ix + 1, iy) fx``, and ``bot`` likewise on row ``iy + 1``.
 #. ``w = rnd(top (32 - fy) + bot fy, 10)`` (u10).
 #. ``e = w - T(x, y)`` (s11).
-#. ``px = sat12(rnd(Ix e, 9))`` and ``py = sat12(rnd(Iy e, 9))``, both 0 when the sample is beyond
+#. ``px = sat15(rnd(Ix e, 6))`` and ``py = sat15(rnd(Iy e, 6))``, both 0 when the sample is beyond
    the reach.
 #. ``bx`` and ``by`` sum ``px`` and ``py`` over the 5 x 5 window centred on the pixel, counting
    only pixels inside the strip and the frame.
 #. With the pixel's inverse tensor: ``cu = i00 bx + i01 by`` and ``cv = i01 bx + i11 by``.
-#. ``u' = sat16(u + rnd(-cu, E - 8))`` and ``v' = sat16(v + rnd(-cv, E - 8))``. An update in which
+#. ``u' = sat16(u + rnd(-cu, E - 5))`` and ``v' = sat16(v + rnd(-cv, E - 5))``. An update in which
    either saturates adds one to ``SAT_COUNT``.
 
 The gradients are central differences, twice the pixel gradient ``g``. The tensor sums are
-``(2g)^2`` scaled by ``2^-6`` and the lane sums ``2g e`` scaled by ``2^-9``, so the full
-Gauss-Newton step ``-A^-1 b`` in pixels with 5 fraction bits would be ``-2^9`` times the stored
-inverse times ``(bx, by)``. The block takes half of it, with the shift ``E - 8`` (a right shift of up
-to 45 or a left shift of up to 10), because all pixels of an iteration move at once from neighbours'
-old flows: on the model's test frames the full step overshoots and leaves the level-0 flow three times
-further from the true motion than the half step. ``LAMBDA`` is in units of the stored sums.
+``(2g)^2`` scaled by ``2^-6`` and the lane sums ``2g e`` scaled by ``2^-6`` too, so the full
+Gauss-Newton step ``-A^-1 b`` in pixels with 5 fraction bits would be ``-2^6`` times the stored
+inverse times ``(bx, by)``. The block takes half of it, with the shift ``E - 5`` (a right shift of up
+to 48 or a left shift of up to 7), to damp the update, because all pixels of an iteration move at
+once from neighbours' old flows. ``LAMBDA`` is in units of the stored sums.
 
 The final flow of a level is its iteration 4 value.
+
+Take a 128 x 16 frame with ``LAMBDA`` 64, ``REACH`` 4 and band origins 0, whose previous frame is
+``P(x, y) = round(512 + 80 sin(0.1 x + 1) + 80 sin(0.08 y + 2))`` and whose current frame is the same
+function at ``(x + 1.5, y - 1)``. Start level 0 from a coarser flow of ``(40, -32)`` at every pixel,
+so that it starts at ``(2.5, -2)`` pixels, 1.41 pixels from the true motion. The mean distance of the level-0 flow to the true motion is
+then 1.22, 1.08, 0.99 and 0.93 pixels after the four iterations. The bench's ``converge`` run
+requires at most 1.2 pixels.
 
 Throughput and latency
 ----------------------
 
-A pass takes ``P = max(65 + 2r, 66)`` cycles with four lanes: the register file is filled with
-columns ``-r`` to ``64 + r`` of the pass's window, one per cycle, and the lanes take 64 pixels and two
-columns of update drain. The reach ``r`` is the ``REACH`` register, with 15 taken as 14: a pixel needs
+A pass takes ``P = max(65 + 2r, 66)`` cycles with four lanes, and at ``r = 0`` up to 67 when the
+tensor unit's row is a cycle late. The register file is filled with columns ``-r`` to ``64 + r`` of
+the pass's window, one per cycle, and the lanes take 64 pixels and two columns of update drain. The reach ``r`` is the ``REACH`` register, with 15 taken as 14: a pixel needs
 ``2r + 2`` columns at once, and the 32-column file, written one column per cycle and read one cycle after
 the write, can hold them for a read only up to ``r = 14``.
 With two lanes a pass has 128 pixel slots, two for each column, and four drain slots for the last
@@ -261,15 +267,15 @@ Cycle  Stage
 3-5    register-file read: bank decode, two mux stages, quad register
 6-7    bilinear weights, two interpolation steps, rounding
 8      residual against the template value
-9-10   products with ``Ix`` and ``Iy``, narrowed to 12 bits
+9-10   products with ``Ix`` and ``Iy``, narrowed to 15 bits
 11-12  vertical and horizontal 5 x 5 sums from the lane's line buffers
 13-15  inverse-tensor multiply (tensor read issued at 12)
 16     update: old flow (read issued at 14) plus the step, rounded and saturated
 17     flow SRAM write
 =====  ================================================================
 
-Each lane keeps four rows of products (64 pixels, 24 bits) for every iteration it serves, in shift
-registers: 24,576 flip-flops at either lane count. In the four-lane build lanes 2 and 3 take their
+Each lane keeps four rows of products (64 pixels, 30 bits) for every iteration it serves, in shift
+registers: 30,720 flip-flops at either lane count. In the four-lane build lanes 2 and 3 take their
 SRAM slots two cycles after lanes 0 and 1, and their pipelines run two cycles later. Only control and valid flip-flops are reset. Line
 buffers, the register file and datapath registers are not, because a synchronous reset costs a gate at
 every D input on ASAP7.
@@ -278,12 +284,12 @@ Size
 ~~~~
 
 The block is built with two lanes (``LANES = 2``). The planned size of about 80,000 cells does not
-hold for this structure, and this page corrects it. Synthesis of the RTL gives 119,081 cells with two
-lanes and 137,138 with four (54,595 and 56,464 registers). Most of it is registers that the function
-needs: the product line buffers (24,576 flip-flops), the 5,120 flip-flops of the register file, and
+hold for this structure, and this page corrects it. Synthesis of the RTL gives 126,851 cells with two
+lanes and 144,533 with four (61,108 and 63,535 registers). Most of it is registers that the function
+needs: the product line buffers (30,720 flip-flops), the 5,120 flip-flops of the register file, and
 the pipelines of the tensor unit and the lanes, all of them scan flip-flops. Two lanes is the count
 nearest the planned size. After the clock trees, hold repair and fill the routed block holds about
-140,000 cells.
+156,000 cells.
 
 RTL freeze
 ~~~~~~~~~~
@@ -303,8 +309,15 @@ drain slots of the Throughput and latency section close it at every ``REACH``. T
 a full rebuild with the same outline, for the same reasons, together with four findings of an RTL
 review (defined reads at array ends, the lanes' row mask declared from bit 0, assertions held off
 until their reset has acted, and the fill scheduler's late-read bypass built for four lanes only) and
-the planned ``scan_en`` tree. The RTL is frozen again at that change. A later change to the RTL is
-made as an ECO on the routed database.
+the planned ``scan_en`` tree. The RTL was frozen again at that change, and release 1.0 was handed off
+from it.
+
+Release 1.1 widens the lane products to 15 bits (Lane section), opens the unit and lane clock gates
+while the synchronized reset is high, and holds the status word through a core reset. The wider
+products add 6,144 line-buffer flip-flops and wider sums, more than an ECO can place in the routed
+core, so release 1.1 is a full rebuild with the same outline, macro placement and pin order, and its
+abstract keeps the outline and pins of release 1.0. A later change to the RTL is made as an ECO on
+the routed database where it fits in the placed core.
 
 The block is flat, so its timing needs no flat analysis across a hierarchy.
 
