@@ -106,6 +106,27 @@ foreach {first second} $second_stages {
 }
 puts "scan stitch: $synchronizers synchronizer stages kept in pairs"
 
+# even out the chains again, since a second stage may have left its band's chain
+set is_second {}
+foreach {first second} $second_stages { dict set is_second $second 1 }
+for {set chain 0} {$chain < $scan_chains - 1} {incr chain} {
+    set want [lindex $lengths $chain]
+    set current [lindex $chains $chain]
+    set next [lindex $chains [expr {$chain + 1}]]
+    while {[llength $current] > $want} {
+        set take [expr {[dict exists $is_second [lindex $current end]] ? 2 : 1}]
+        set next [concat [lrange $current end-[expr {$take - 1}] end] $next]
+        set current [lrange $current 0 end-$take]
+    }
+    while {[llength $current] < $want} {
+        set take [expr {[dict exists $is_second [lindex $next 1]] ? 2 : 1}]
+        set current [concat $current [lrange $next 0 [expr {$take - 1}]]]
+        set next [lrange $next $take end]
+    }
+    lset chains $chain $current
+    lset chains [expr {$chain + 1}] $next
+}
+
 # add the lockup latch to chain 0
 set chain0 [lindex $chains 0]
 set ring_count [llength $ring_flops]
