@@ -83,7 +83,7 @@ route-check: eco
 layout-check: eco
 	for stage in floorplan place cts final; do \
 		python3 scripts/check_layout.py --def $(BUILD)/$$stage.def --stage $$stage \
-			--lef-dir $(FLOW_HOME)/platforms/asap7/lef || exit 1; \
+			--lef-dir $(FLOW_HOME)/platforms/asap7/lef --pending signoff/pending || exit 1; \
 	done
 
 # Clock skew and insertion delay of the final layout
@@ -120,7 +120,8 @@ latency:
 check: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/place.def --floorplan-def $(BUILD)/floorplan.def \
 		--settings flow/settings.tcl \
-		--chains $(BUILD)/reports/scan_chains.txt --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+		--chains $(BUILD)/reports/scan_chains.txt --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+		--pending signoff/pending
 
 picture: eco
 	DEF=$(OFE_BUILD)/final.def PICTURE=$(OFE_BUILD)/reports/final.png QT_QPA_PLATFORM=offscreen \

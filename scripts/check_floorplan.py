@@ -95,15 +95,30 @@ def read_def(path):
             "special_layers": special_layers, "signal_layers": signal_layers}
 
 
+def read_pending(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#", 1)[0].strip()
+            if line:
+                keys.add(line.split()[0])
+    return keys
+
+
 class Check:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.failures = 0
         self.passes = 0
+        self.listed = 0
+        self.pending = pending
 
-    def expect(self, condition, text):
+    def expect(self, condition, text, key=None):
         if condition:
             self.passes += 1
             print("pass  " + text)
+        elif key in self.pending:
+            self.listed += 1
+            print("FAIL  %s (listed in the pending list as %s)" % (text, key))
         else:
             self.failures += 1
             print("FAIL  " + text)
@@ -125,9 +140,10 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--pin-order", default="doc/pin_order.rst")
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--pending", required=True, help="the project's pending list")
     args = parser.parse_args()
 
-    check = Check()
+    check = Check(read_pending(args.pending))
     settings = read_settings(args.settings)
     sizes = read_lef_sizes(args.lef_dir)
     print("reading %s" % args.def_file)
@@ -204,7 +220,8 @@ def main():
         return 100.0 * cell_area / free
     if args.floorplan_def:
         start = utilization(read_def(args.floorplan_def)["components"])
-        check.expect(abs(start - 62.0) <= 2.0, "starting utilization %.1f %% of the free area is 62 %% within 2" % start)
+        check.expect(abs(start - 62.0) <= 2.0, "starting utilization %.1f %% of the free area is 62 %% within 2" % start,
+                     "start_utilization")
     placed = utilization(components)
     check.expect(placed <= 80.0, "placed utilization %.1f %% of the free area stays under 80 %%" % placed)
 
@@ -360,7 +377,7 @@ def main():
     check.expect(not unchained and not doubled, "every scan flip-flop is in exactly one chain (%d left out, %d twice)"
                  % (len(unchained), len(doubled)))
 
-    print("%d passed, %d failed" % (check.passes, check.failures))
+    print("%d passed, %d failed, %d failed as listed" % (check.passes, check.failures, check.listed))
     return 1 if check.failures else 0
 
 

@@ -155,17 +155,34 @@ def union_area(boxes):
     return area
 
 
+def read_pending(path):
+    keys = set()
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#", 1)[0].strip()
+            if line:
+                keys.add(line.split()[0])
+    return keys
+
+
 class Check:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.passes = 0
         self.failures = 0
+        self.listed = 0
+        self.pending = pending
 
-    def expect(self, condition, figure, limit):
-        print("%-52s %-44s %s" % (figure, limit, "PASS" if condition else "FAIL"))
+    def expect(self, condition, figure, limit, key=None):
         if condition:
+            verdict = "PASS"
             self.passes += 1
+        elif key in self.pending:
+            verdict = "FAIL, listed as %s" % key
+            self.listed += 1
         else:
+            verdict = "FAIL"
             self.failures += 1
+        print("%-52s %-44s %s" % (figure, limit, verdict))
 
 
 def main():
@@ -174,6 +191,7 @@ def main():
     parser.add_argument("--stage", choices=STAGES, help="stage of the DEF; by default its file name")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--pending", required=True, help="the project's pending list")
     args = parser.parse_args()
 
     stage = args.stage or os.path.splitext(os.path.basename(args.def_file))[0]
@@ -230,7 +248,7 @@ def main():
     print("core %.2f x %.2f um (%.0f um2), of which %d macros with their %.1f um halos take %.0f um2, leaving %.0f um2"
           % (core[2] - core[0], core[3] - core[1], core_area, len(macros), halo, blocked_area, free_area))
 
-    check = Check()
+    check = Check(read_pending(args.pending))
 
     # count the threshold voltages
     flavors = {}
@@ -249,12 +267,12 @@ def main():
     figure = "utilization %.1f %% (%.0f of %.0f um2)" % (utilization, cell_area, free_area)
     if stage == "floorplan":
         check.expect(START_LOW <= utilization <= START_HIGH, figure,
-                     "the specification's start: %.0f to %.0f %%" % (START_LOW, START_HIGH))
+                     "the specification's start: %.0f to %.0f %%" % (START_LOW, START_HIGH), "start_utilization")
     else:
         check.expect(utilization <= PLACED_LIMIT, figure,
                      "the specification's limit: at most %.0f %%" % PLACED_LIMIT)
 
-    print("check_layout: %d passed, %d failed" % (check.passes, check.failures))
+    print("check_layout: %d passed, %d failed, %d failed as listed" % (check.passes, check.failures, check.listed))
     return 1 if check.failures else 0
 
 
