@@ -28,6 +28,7 @@ module ofe_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int STATUS_AGE = 24;
   localparam int STATUS_SETTLE = STATUS_AGE + 2;
+  localparam int COMPLETION_CYCLES = 208;
   localparam int START_CANCEL_CYCLES = 8;
 
   localparam logic [7:0] REG_CTRL = 8'h00;
@@ -825,6 +826,8 @@ module ofe_tb;
           turn_expected = STRIP_TURN_EDGES + int'(new_level);
         end
         if (stream == PIXEL && feed_beat[PIXEL] == 0) first_pixel_cycle = core_cycle + 1;
+        // Date the status change from a trailing beat of a frame that flow-out has completed
+        if (feed_frame[stream] < flow_frame) count_changed_index = ring_index;
         feed_taken[stream]++;
         feed_beat[stream]++;
         feed_offered[stream] = 1'b0;
@@ -1018,9 +1021,13 @@ module ofe_tb;
   // List the values that a status register may read on this cycle
   function automatic void allow_status(input int slot_index, input int counter);
     int count;
+    longint settle;
+
+    // Allow the status change up to COMPLETION_CYCLES core_clk cycles after the frame's last beat
+    settle = longint'(STATUS_SETTLE) + longint'($ceil(COMPLETION_CYCLES * core_period / RING_PERIOD));
     history_allowed[slot_index][0] = count_now[counter];
     count = 1;
-    if (ring_index - count_changed_index <= longint'(STATUS_SETTLE)) begin
+    if (ring_index - count_changed_index <= settle) begin
       history_allowed[slot_index][count] = count_before[counter];
       count++;
     end
