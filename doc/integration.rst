@@ -223,7 +223,8 @@ The modes differ in the constraints, which give the clock periods and the except
 
 The kit's extraction rules hold one RC corner, so both SPEF files are the same extraction, and the SS
 and FF models differ only in their cell libraries. The SRAM macros have a typical Liberty view only,
-which the constraints derate by 10 % at both corners. Every figure that rests on the macros is
+so the constraints derate their delays and their setup and hold requirements by 10 % at both
+corners. Every figure that rests on the macros is
 therefore an estimate, including the internal setup and hold slack at the SRAM pins and the power and
 IR drop below.
 
@@ -292,8 +293,5 @@ Open items and known weaknesses
   of 20 in control logic (97, 101 and 110). The bench guide gives the analysis of each, except
   for 110: every bench run catches it on a scratch copy of the RTL, and why it survives in the
   sign-off is not known.
-- In the final netlist three stream outputs (``pix_in_ready``, ``cflow_in_ready``,
-  ``flow_out_valid``) are known one edge later than in the RTL after reset from an unknown state,
-  because the enable flip-flops of their clock gates are themselves unknown until the third edge.
 - The floorplan stage takes the whole Pin order document as an input, so an edit anywhere in it
   reruns the floorplan and every stage after it.
