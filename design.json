@@ -73,9 +73,7 @@
       "+test=ring_reset",
       "+test=resets",
       "+test=reach",
-      "+test=core_states",
-      "+test=power_up",
-      "+test=converge"
+      "+test=core_states"
     ]
   },
   "spec": "doc/specification.rst",

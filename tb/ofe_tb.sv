@@ -2064,7 +2064,7 @@ module ofe_tb;
 
   // Power up with every input stream offering a beat from before the first core_clk edge. The main
   // block holds core_rst_n low from before that edge; the quiet check covers the window.
-  task automatic run_power_up();
+  task automatic end_power_up();
     power_up_offer = 1'b0;
     $asserton;
     note($sformatf("ready and flow_out_valid checked low on %0d samples from the third edge of the power-up reset",
@@ -2072,6 +2072,16 @@ module ofe_tb;
     if (quiet_samples < 10) fail($sformatf("the power-up reset window was checked on only %0d samples", quiet_samples));
     read_registers();
     expect_idle("after the power-up reset");
+  endtask
+
+  // Run the offsets case, then the converge case after a core reset
+  task automatic run_offsets_converge();
+    run_case("offsets", 1'b0, 5, 90);
+    if (error_count > 0) return;
+    note("assert core_rst_n for the minimum length before the converge case");
+    core_reset_pulse();
+    ring_wait(STATUS_AGE + 6);
+    run_converge();
   endtask
 
   // Run a translated frame whose level 0 starts from a uniform coarser flow, and measure the
@@ -2163,7 +2173,7 @@ module ofe_tb;
     // Hold the design's assertions off until the core reset has acted, because from a random start
     // the reset synchronizer can show a reset on the first edge and none on the second, which arms
     // them on random state
-    if (test_name == "power_up") begin
+    if (test_name == "power_up" || test_name == "resets") begin
       $assertoff;
       power_up_offer = 1'b1;
       pix_in_valid = 1'b1;
@@ -2192,16 +2202,19 @@ module ofe_tb;
       "edges": run_case("edges", 1'b0, 5, 90);
       "clamp": run_case("clamp", 1'b0, 5, 90);
       "boundary": run_case("boundary", 1'b0, 5, 90);
-      "offsets": run_case("offsets", 1'b0, 5, 90);
+      "offsets": run_offsets_converge();
       "ring": run_ring();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
-      "resets": run_resets();
+      "resets": begin
+        end_power_up();
+        run_resets();
+      end
       "reach": run_reach();
       "reach8": run_reach8();
       "core_states": run_core_states();
       "tall": run_tall(1);
-      "power_up": run_power_up();
+      "power_up": end_power_up();
       "converge": run_converge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -8,7 +8,10 @@ BENCH_DESIGN = $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 BENCH_RTL = $(or $(BENCH_DESIGN),$(shell cat rtl/files.f))
 BENCH_SOURCES = $(BENCH_RTL) $(sort $(wildcard tb/models/*.sv)) tb/cell_models.sv tb/ofe_tb.sv
 BENCH_LISTED = $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
-BENCH_RUNS ?= $(or $(BENCH_LISTED),workload stalls edges clamp boundary offsets ring core_reset ring_reset resets reach core_states power_up converge)
+# Add the runs that the sign-off's list leaves out: power_up alone from random starts, and converge alone
+BENCH_EXTRA ?= power_up converge
+BENCH_RUNS ?= $(or $(BENCH_LISTED),workload stalls edges clamp boundary offsets ring core_reset ring_reset resets reach core_states) \
+              $(BENCH_EXTRA)
 BENCH_PERIOD ?= 0.6734
 BENCH_SEEDS ?= 1 2
 
