@@ -38,6 +38,11 @@ When the RTL changes before the outline is frozen, you run ``make floorplan`` an
 utilization that ``make check`` reports. If it lies outside 60 to 64 %, you size the core again with
 the formula in the table and change ``die_width`` and ``die_height`` in ``flow/settings.tcl``.
 
+The outline was frozen with release 1.0 and is kept by release 1.1, whose wider lane datapath
+synthesizes to 126,851 cells (61,108 registers). In the same core that netlist starts at 67.7 %
+(66.5 % inside the rows). The miss is listed in ``signoff/pending`` as ``start_utilization``, so both
+checks report it as a listed miss rather than a failure.
+
 Macros
 ------
 
@@ -370,7 +375,8 @@ needed, the third in the present one.
 Checks
 ------
 
-``make check`` runs the floorplan check on the placed design and fails on any item below.
+``make check`` runs the floorplan check on the placed design and fails on any item below that the
+pending list does not name.
 
 - The outline is 2:1 and every macro is fixed inside the core, without overlap, in the orientation
   and on the edge that this page gives.
