@@ -5,8 +5,7 @@ Bagamoyo-OFE is delivered as one hardened ASAP7 block, ``ofe``, of 362.88 x 181.
 SRAM macros inside. It meets the ISP stream switch on its south edge and the register ring, scan,
 clocks and resets on its west edge. The ports, streams and registers are described in the interface
 document, and the outline, macros and power grid are derived in Floorplan and clocking. The figures
-on this page come from run 014 on the layout of commit 811b91d unless another run is named. Release
-run 017 rebuilt that layout unchanged at commit a5b614a.
+on this page come from run 018 on the layout of commit d89df5b unless another run is named.
 
 Placement in the ISP
 --------------------
@@ -65,10 +64,11 @@ two-stage synchronizers, with the data held stable, so you need no timing betwee
 outside the block. In functional mode every path between them is bounded to one ``core_clk`` cycle
 inside the block, and in shift mode both clocks come from the tester in phase at 5 ns.
 
-The clock trees insert 377 to 438 ps between the ``core_clk`` pin and its sinks at SS (383 to
-398 ps at the port registers), and 223 to 232 ps on ``ring_clk`` (``make clock-report``). The models carry these latencies as clock tree paths. Balance
-the tree that clocks the stream switch's port registers to the same latency, because the port
-budgets count from the mean arrival of each clock at the block's registers.
+The clock trees insert 382 to 453 ps between the ``core_clk`` pin and its sinks at SS (395 to
+407 ps at the port registers), and 233 to 239 ps on ``ring_clk`` (``make clock-report``). The
+models carry these latencies as clock tree paths. Balance the tree that clocks the stream switch's
+port registers to the same latency, because the port budgets count from the mean arrival of each
+clock at the block's registers.
 
 Resets
 ------
@@ -141,13 +141,13 @@ because it only reaches the first stage of its synchronizer.
 
 The constraints hold ``scan_en`` constant in each mode, so no path from it is timed and the models
 carry no arc on it. Change ``scan_en`` only while both clocks are stopped, because its buffer tree
-(12 levels, 575 ps at SS) reaches every scan flip-flop and clock gate without a timing check.
+(11 levels, 519 ps at SS) reaches every scan flip-flop and clock gate without a timing check.
 
-Read without the driving cell, as the models are written, the worst stream input holds by 7.5 ps
-at SS (``pix_in_data[2]``), and the worst input of all, ``scan_in[9]``, misses hold by 1.8 ps at FF
-against the 0 ps minimum budget, in both modes (hold reports of ``make views`` on the layout of
-run 014). In the block's own timing the assumed driver covers this. Time the inputs at the top with
-the models' hold checks and your real driver, not with the budget alone.
+Read without the driving cell, as the models are written, the worst input misses hold against the
+0 ps minimum budget by 8.3 ps at SS (``scan_in[6]``) and by 8.8 ps at FF (the stream input
+``cflow_in_data[21]``), in both modes (hold reports of ``make views`` on the layout of run 018). In
+the block's own timing the assumed driver covers this. Time the inputs at the top with the models'
+hold checks and your real driver, not with the budget alone.
 
 Hand-off views
 --------------
@@ -206,15 +206,15 @@ inside the block loads them. The models contain no power or leakage data.
 ============================================  ==================  ==================
 Figure (smallest slew and load)               SS                  FF
 ============================================  ==================  ==================
-clock to stream output                        468 to 609 ps       281 to 359 ps
-hold at the stream inputs                     227 to 316 ps       152 to 199 ps
-setup at the stream inputs                    -229 to -69 ps      -146 to -57 ps
-minimum period of ``core_clk``                664.7 ps            441.1 ps
-minimum period of ``ring_clk``                1,084 ps            742 ps
+clock to stream output                        481 to 638 ps       284 to 378 ps
+hold at the stream inputs                     228 to 337 ps       162 to 210 ps
+setup at the stream inputs                    -251 to -73 ps      -158 to -53 ps
+minimum period of ``core_clk``                670.4 ps            445.2 ps
+minimum period of ``ring_clk``                1,016 ps            711 ps
 ============================================  ==================  ==================
 
-These figures were read from the models that ``make views`` wrote for the layout of run 014
-(commit 811b91d). Hold checks of about 230 to 320 ps at SS are normal here, because the data must
+These figures were read from the models that ``make views`` wrote for the layout of run 018
+(commit d89df5b). Hold checks of about 230 to 340 ps at SS are normal here, because the data must
 stay until the block's own tree has delivered the edge to the capturing register.
 
 The shift models carry the same arcs and checks as the functional ones. The scan flip-flops' checks
@@ -231,14 +231,14 @@ IR drop below.
 Scan
 ----
 
-The block has 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) of 3,411 or 3,412 flip-flops
-each, 54,588 in all. Shift at 200 MHz on both clocks with ``scan_en`` at 1. Chain 0 begins with the
+The block has 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) of 3,819 or 3,820 flip-flops
+each, 61,108 in all. Shift at 200 MHz on both clocks with ``scan_en`` at 1. Chain 0 begins with the
 490 ``ring_clk`` flip-flops, followed by the lockup latch ``scan_lockup_latch`` (clocked by
-``ring_clk``) and 2,921 ``core_clk`` flip-flops. The other chains are clocked by ``core_clk`` alone.
+``ring_clk``) and 3,329 ``core_clk`` flip-flops. The other chains are clocked by ``core_clk`` alone.
 
 ``scan_en`` is not timed in either mode, because the constraints hold it by case analysis. It
-reaches the 54,739 SE pins of the scan flip-flops and clock gates through a tree of 4,414 buffers,
-12 levels deep, whose insertion delay is 575 ps at SS, with at most 213 ps of transition at an SE
+reaches the 61,259 SE pins of the scan flip-flops and clock gates through a tree of 4,411 buffers,
+11 levels deep, whose insertion delay is 519 ps at SS, with at most 223 ps of transition at an SE
 pin. Set it at least one shift period (5 ns) before the first shift edge, and keep it until one
 period after the last.
 The scan flip-flops have an inverting output only, so the bit held at each position is the shifted
@@ -286,8 +286,8 @@ Open items and known weaknesses
 - Every figure that rests on the SRAM macros is an estimate, because their Liberty is typical only.
 - ``scan_en`` is not timed in either mode.
 - The GDS holds the SRAM macros as empty cells, so the merge at the top must supply their layout.
-- Against the 0 ps minimum budget, ``scan_in[9]`` holds only with the assumed driver: without it,
-  it misses hold by 1.8 ps at FF.
+- Against the 0 ps minimum budget, the worst inputs hold only with the assumed driver. Without it,
+  ``scan_in[6]`` misses hold by 8.3 ps at SS and ``cflow_in_data[21]`` by 8.8 ps at FF.
 - The abstract obstructs every layer over the whole outline, including the areas over its pins.
 - The mutant check of run 017 leaves three survivors of 30 in the draw over all modules and three
   of 20 in control logic (97, 101 and 110). The bench guide gives the analysis of each, except
