@@ -262,10 +262,10 @@ M9     vertical    1.6         21.6 um   17 VDD straps (x 6.56 to 352.16 um) and
 =======================================  ======================  ===========================
 Figure (run)                             Value                   Limit
 =======================================  ======================  ===========================
-static IR drop, VDD (017)                1.69 %                  3 % per rail
-static IR drop, VSS (017)                1.42 %                  3 % per rail
-power on the workload, TT (017)          177.3 mW
-SLVT share of the routed cells (017)     18.5 %                  28 %
+static IR drop, VDD (018)                1.67 %                  3 % per rail
+static IR drop, VSS (018)                1.44 %                  3 % per rail
+power on the workload, TT (018)          192.4 mW                160 mW (release 1.1 goal)
+SLVT share of the routed cells (018)     18.0 %                  28 %
 =======================================  ======================  ===========================
 
 The IR drop is measured inside the block from its M9 pins, so the parent's own drop to those pins
@@ -276,9 +276,12 @@ for each ``fakeram7_256x32``) rather than from a model, so the power and the IR 
 Open items and known weaknesses
 -------------------------------
 
-- The block is signed off at release 1.0, commit a5b614a: release run 017 ended with ``SIGNOFF
-  PASS``. The open items below did not stop that verdict.
-- The block has 118,539 synthesized cells at two lanes, against the planned size of about 80,000.
+- Release 1.1 (commit d89df5b) is not signed off. Its sign-off run 018 ended with ``SIGNOFF OPEN``
+  because it misses the release's power goal (192.4 mW against 160 mW) and cell-area goal
+  (32,542 um2 against 29,730 um2). Every other check passed. Release 1.0 (commit a5b614a, run 017)
+  is signed off but carries the faults that release 1.1 mends.
+- The netlist starts at 67.7 % of the free area in the outline, against the specification's 62 %.
+- The block has 126,835 synthesized cells at two lanes, against the planned size of about 80,000.
 - The views are not kept in the repository, so the sign-off's comparison of committed and rebuilt
   views does not apply.
 - Both SPEF files come from one RC corner, so wire delays do not change between the SS and FF
@@ -289,9 +292,9 @@ Open items and known weaknesses
 - Against the 0 ps minimum budget, the worst inputs hold only with the assumed driver. Without it,
   ``scan_in[6]`` misses hold by 8.3 ps at SS and ``cflow_in_data[21]`` by 8.8 ps at FF.
 - The abstract obstructs every layer over the whole outline, including the areas over its pins.
-- The mutant check of run 017 leaves three survivors of 30 in the draw over all modules and three
-  of 20 in control logic (97, 101 and 110). The bench guide gives the analysis of each, except
-  for 110: every bench run catches it on a scratch copy of the RTL, and why it survives in the
-  sign-off is not known.
+- The mutant check of run 018 leaves three survivors of 30 in the draw over all modules and three
+  of 20 in control logic (94, 97 and 101). The bench guide gives the analysis of each, except
+  for 94: the ``workload`` and ``reach`` runs catch it on a scratch copy of the RTL, and why it
+  survives in the sign-off is not known.
 - The floorplan stage takes the whole Pin order document as an input, so an edit anywhere in it
   reruns the floorplan and every stage after it.

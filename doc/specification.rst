@@ -289,7 +289,7 @@ lanes and 144,533 with four (61,108 and 63,535 registers). Most of it is registe
 needs: the product line buffers (30,720 flip-flops), the 5,120 flip-flops of the register file, and
 the pipelines of the tensor unit and the lanes, all of them scan flip-flops. Two lanes is the count
 nearest the planned size. After the clock trees, hold repair and fill the routed block holds about
-156,000 cells.
+154,000 cells.
 
 RTL freeze
 ~~~~~~~~~~
