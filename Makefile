@@ -138,13 +138,14 @@ clean:
 	rm -rf $(BUILD)
 
 # Whole sign-off of the final layout, then the own checks, which run whatever the sign-off gave. The
-# memory check says first what the run needs, from the peak that the last whole run measured, and
-# stops where memory and swap together fall short. The sign-off's own process alone held 46 GB in
-# run 016, beside 21 to 29 GB for the mutants, so no job count fits a 47 GB machine without swap.
-# Run 016 measured the figure at four jobs. Add --record or --release with SIGNOFF_FLAGS.
+# memory check says first what the run needs, and stops where memory and swap together fall short.
+# No job count fits a machine of 50.7 GB without swap: the rtl check alone, at one job, holds 54.8 GB
+# in the sign-off's own process (run 019), and at two or four jobs the mutant proofs of 24 GB each
+# run beside it. Run 019 peaked at 98.1 GB at two jobs and run 018 at 88.7 GB at four.
+# Add --record or --release with SIGNOFF_FLAGS.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_NEED_GB ?= 90
-SIGNOFF_MEASURED ?= run 016, at 4 jobs
+SIGNOFF_NEED_GB ?= 100
+SIGNOFF_MEASURED ?= runs 018 and 019, at four and two jobs
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT ?= build/signoff/ofe
 .PHONY: signoff

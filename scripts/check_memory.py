@@ -38,7 +38,7 @@ def main():
     print(f"memory: this machine has {values['MemTotal'] / gigabyte:.1f} GB of memory, {available:.1f} GB available, "
           f"and {swap:.1f} GB of free swap")
     if available + swap < options.need_gb:
-        print(f"memory: FAIL, {options.need_gb - available - swap:.0f} GB short; add swap or lower SIGNOFF_JOBS")
+        print(f"memory: FAIL, {options.need_gb - available - swap:.0f} GB short; add swap, since fewer jobs do not fit without it either")
         return 1
     print("memory: enough")
     return 0
