@@ -25,4 +25,5 @@ Run  Commit     Stage       WNS     TNS (ns)  Hold   Overflow  DRC    Cells     
 016  6b384b5    sign-off    +15.1   0         +3.9   0         0      142,967    release run, stopped early
 017  a5b614a    sign-off    +15.1   0         +3.9   0         0      142,967    release run, SIGNOFF PASS
 018  d89df5b    sign-off    +11.8   0         +1.5   0         0      154,092    release 1.1, OPEN on goals
+019  1120df7    sign-off    -       -         -      -         -      -          memory, stopped early
 ===  =========  ==========  ======  ========  =====  ========  =====  =========  ===========================
